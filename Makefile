@@ -191,9 +191,9 @@ TOP_FLOORPLAN_FILES = flow/mysid/floorplan.py flow/mysid/macros.tcl flow/mysid/k
                       flow/mysid/tapcell.tcl flow/mysid/pins.tcl flow/mysid/pdn.tcl flow/mysid/post_pdn.tcl \
                       flow/mac_tile/scan_replace.tcl
 
-.PHONY: top top-netlist top-synth top-floorplan top-place top-cts top-route top-final \
+.PHONY: top top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-eco \
         top-timing top-check clean-top
-top: top-final
+top: top-eco
 
 # Synthesis with the tile as a black box, so the netlist needs none of its views
 $(TOP_STAMPS)/yosys.key: FORCE
@@ -277,6 +277,25 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key
 
 top-final: $(TOP_STAMPS)/final.done
 
+# Timing ECO on the routed database, as a variant of its own: repair, legalise, reroute the
+# touched nets, refill, then the flow's final report and GDS (flow/mysid/eco.tcl).
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mysid/eco
+TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS))
+
+$(TOP_STAMPS)/eco.key: $(TOP_STAMPS)/final.done FORCE
+	$(STAGE_KEY) $@ $(TOP_COMMON) --sections ECO --files flow/mysid/eco.tcl flow/mysid/layer_rc.tcl \
+	  --after $(TOP_STAMPS)/final.done
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/mysid/eco
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/mysid/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_report do-gds
+	test -s $(TOP_ECO_RESULTS)/6_final.gds
+	cp $< $@
+
+top-eco: $(TOP_STAMPS)/eco.done
+
 TOP_TIMING = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/timing_report.tcl)
 
 top-timing:
@@ -293,17 +312,19 @@ clean-top:
 # (checks/README.rst). Each test-check target plants a fault in a copy under
 # CHECK_WORK and passes only when its check fails on it.
 TILE_LOGS   = $(TILE_WORK)/logs/asap7/mac_tile/base
+# The top is judged after its timing ECO
+TOP_FINAL   = $(TOP_ECO_RESULTS)
 CHECK_WORK ?= build/checks
 CHECK_PY    = $(OPENROAD) -python -no_splash -threads 2 -exit
 CHECK_STA   = sta -no_splash -threads 2 -exit
 
 CHECK_SKEW = --tile-netlist $(TILE_RESULTS)/6_final.v --tile-spef $(TILE_RESULTS)/6_final.spef \
-             --tile-views $(TILE_VIEWS) --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef
+             --tile-views $(TILE_VIEWS) --top-netlist $(TOP_FINAL)/6_final.v --top-spef $(TOP_FINAL)/6_final.spef
 CHECK_FLAT = FLOW_HOME=$(FLOW_HOME) \
              FLAT_TIMING_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TIMING_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-             FLAT_TIMING_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TIMING_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+             FLAT_TIMING_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TIMING_TOP_SPEF=$(TOP_FINAL)/6_final.spef
 CHECK_IR   = --tile-odb $(TILE_RESULTS)/6_final.odb --tile-spef $(TILE_RESULTS)/6_final.spef --tile-views $(TILE_VIEWS) \
-             --top-odb $(TOP_RESULTS)/6_final.odb --top-spef $(TOP_RESULTS)/6_final.spef
+             --top-odb $(TOP_FINAL)/6_final.odb --top-spef $(TOP_FINAL)/6_final.spef
 
 .PHONY: checks test-checks check-slvt_share test-check-slvt_share check-hold_buffers test-check-hold_buffers \
         check-net_geometry test-check-net_geometry check-clock_skew test-check-clock_skew \
@@ -329,7 +350,7 @@ check-scan-top:
 	  --tile-odb $(TILE_RESULTS)/6_final.odb --work $(TOP_WORK)/scan_shift
 
 check-slvt_share:
-	$(CHECK_PY) checks/slvt_share/check.py --odb $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	$(CHECK_PY) checks/slvt_share/check.py --odb $(TILE_RESULTS)/6_final.odb $(TOP_FINAL)/6_final.odb
 
 test-check-slvt_share:
 	$(CHECK_PY) checks/slvt_share/bad_input.py --odb $(TILE_RESULTS)/6_final.odb --work $(CHECK_WORK)/slvt_share
@@ -343,11 +364,11 @@ test-check-hold_buffers:
 	  --work $(CHECK_WORK)/hold_buffers
 
 check-net_geometry:
-	$(CHECK_PY) checks/net_geometry/check.py --tile-odb $(TILE_RESULTS)/6_final.odb --top-odb $(TOP_RESULTS)/6_final.odb
+	$(CHECK_PY) checks/net_geometry/check.py --tile-odb $(TILE_RESULTS)/6_final.odb --top-odb $(TOP_FINAL)/6_final.odb
 
 test-check-net_geometry:
 	$(CHECK_PY) checks/net_geometry/bad_input.py --tile-odb $(TILE_RESULTS)/6_final.odb \
-	  --top-odb $(TOP_RESULTS)/6_final.odb --work $(CHECK_WORK)/net_geometry
+	  --top-odb $(TOP_FINAL)/6_final.odb --work $(CHECK_WORK)/net_geometry
 
 check-clock_skew:
 	$(CHECK_PY) checks/clock_skew/check.py $(CHECK_SKEW)
@@ -375,7 +396,7 @@ test-check-ir_drop:
 # Both levels to GDS, the sign-off command on each, and the project's checks.
 # Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
-signoff: tile-abstract top-final
+signoff: tile-abstract top-eco
 	status=0; \
 	signoff run signoff/mac_tile.toml -j $(NUM_CORES) --out build/signoff/mac_tile || status=1; \
 	signoff run signoff/mysid.toml -j $(NUM_CORES) --out build/signoff/mysid || status=1; \

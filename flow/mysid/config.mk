@@ -90,3 +90,8 @@ export SKIP_REPORT_METRICS ?= 0
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MYSID_FLOW)/layer_rc.tcl
+
+# ECO
+# Margins of the timing ECO on the routed database (ps), against the flow's constraints at both corners
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN  ?= 10

@@ -1,0 +1,103 @@
+# Timing ECO on the routed top
+#
+# Reads the routed database of the base variant with its extracted parasitics at both corners,
+# repairs setup and then hold in place, legalises only new and resized cells, reroutes only the
+# nets whose pins were added or moved, refills and writes 6_1_fill.odb of this variant. The
+# Makefile then runs the flow's final report and GDS on it. With nothing to repair, the database
+# passes through unchanged but for fill.
+#
+# Environment: ECO_SOURCE (results folder of the routed base variant), ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN (ps).
+source $::env(SCRIPTS_DIR)/load.tcl
+set source_dir $::env(ECO_SOURCE)
+file copy -force $source_dir/6_final.odb $::env(RESULTS_DIR)/eco_in.odb
+file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/eco_in.sdc
+load_design eco_in.odb eco_in.sdc
+source $::env(MYSID_FLOW)/layer_rc.tcl
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
+set block [ord::get_db_block]
+
+proc report_slack {label} {
+  utl::info FLW 960 [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label \
+    [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+    [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+}
+report_slack "before the ECO"
+
+# Each cell as it stands, so that only new, resized or moved ones are legalised and rerouted
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Unchanged cells are locked, so the legaliser moves only the new and resized ones
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell are rebuilt from scratch
+set dirty [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set dirty [$net getName] $net
+  }
+}
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 961 "ECO: $changed cells new, resized or moved; [dict size $dirty] nets to reroute."
+
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 962 "The ECO left nets unrouted."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_slack "after the ECO, global-route estimate for the changed nets"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
