@@ -23,8 +23,8 @@ set block [ord::get_db_block]
 
 proc report_slack {label} {
   utl::info FLW 960 [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label \
-    [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
-    [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 report_slack "before the ECO"
 
@@ -37,7 +37,16 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Setup is repaired as the functional mode sees it: with scan_en and test_mode free, the flow's
+# constraints also time the reset pin through the scan bypass of the reset synchronizers, a
+# path that only shift mode (at 10 ns) uses. Hold is repaired with both free, which covers the
+# paths of both modes.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_slack "functional setup before the ECO"
+# Buffer removal crashed in this session (UnbufferMove::doMove, signal 11) on a routed
+# database read with its parasitics, so the ECO only resizes, swaps Vt and adds buffers.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Unchanged cells are locked, so the legaliser moves only the new and resized ones
@@ -96,8 +105,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-estimate_parasitics -global_routing
-report_slack "after the ECO, global-route estimate for the changed nets"
-
+# Slack after the ECO comes from the flow's final report, which extracts the new wiring.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
