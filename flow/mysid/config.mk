@@ -89,6 +89,8 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS ?= 0
 
 # FINISH
+# The tile's layout joins the SRAMs' (empty) and the cells' in the top's GDS.
+export ADDITIONAL_GDS = $(MAC_TILE_VIEWS)/mac_tile.gds
 export PRE_FINAL_REPORT_TCL = $(MYSID_FLOW)/layer_rc.tcl
 
 # ECO
