@@ -149,3 +149,23 @@ says so.
      - not routed
      -
      - :doc:`2026-12-24-top-first-pass`
+   * - top-cts-5
+     - ``mysid``
+     - clock tree, tile trunk
+     - -60.8 (flow), -23.1 (func)
+     -
+     - +14.7 (flow), +1.9 (func)
+     -
+     - not routed
+     -
+     - :doc:`2026-12-24-top-routed`
+   * - top-route-1
+     - ``mysid``
+     - GDS, first sign-off
+     - -29.5 (sign-off, SS)
+     - -440.8
+     - -3.7 (sign-off, FF)
+     - 0
+     - 0 (routing), drc passes
+     - 57,846 cells
+     - :doc:`2026-12-24-top-routed`

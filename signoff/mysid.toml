@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/mysid/results/asap7/mysid/base/1_2_yosys.v"
-odb = "build/mysid/results/asap7/mysid/eco/6_final.odb"
-gds = "build/mysid/results/asap7/mysid/eco/6_final.gds"
+odb = "build/mysid/results/asap7/mysid/base/6_final.odb"
+gds = "build/mysid/results/asap7/mysid/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,8 +33,28 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin is sampled by a three-flop synchronizer of its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_req", "u_ring.status_req", "u_ring.wreq", "u_settings.commit_ack", "u_settings.status_ack", "u_settings.wack"]
+reason = "commit, status and weight-write request and acknowledge levels, each through a two-flop synchronizer of the receiving domain (doc/spec.rst, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_settings.core_in_reset"]
+reason = "the core-in-reset level, which the ring node samples in a two-flop synchronizer of its own before it clears ring state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_weight_hi", "u_ring.cross_weight_lo", "u_ring.waddr", "u_ring.cross_bank_taps0", "u_ring.cross_bank_taps1", "u_ring.cross_bank_shifts", "u_ring.cross_bank_run", "u_ring.cross_bank_edge_shift", "u_ring.cross_bank_blend"]
+reason = "weight address and data and the committed bank, held still from before the request rises until the acknowledge falls and taken by the core only on its synchronized request (doc/spec.rst, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.tiles_out", "u_settings.tiles_in", "u_settings.stopped", "u_settings.running", "u_settings.bad_tiles", "u_settings.short_count", "u_settings.long_count", "u_settings.wack_dropped"]
+reason = "the status snapshot and error counts, which the ring node takes only when its synchronized status acknowledge arrives; the specification holds them still over the handshake (doc/spec.rst, Clocks, resets and modes)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched by the flow after synthesis"
+reason = "scan flops are swapped and stitched by the flow after synthesis; the RTL ties each tile's scan inputs to 0 and the stitch joins them into the core chains"

@@ -20,6 +20,7 @@ foreach corner {slow fast} {
 }
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 proc report_slack {label} {
   utl::info FLW 960 [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label \
@@ -66,9 +67,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are rebuilt from scratch
+# Wires of every net on a new, resized or moved cell are rebuilt from scratch, and so are the
+# nets of the cells beside it (within 1 um): on the routed top, the router otherwise stopped at
+# DRT-1231 on a neighbour's pin whose old wiring blocked its only access point.
 set dirty [dict create]
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -76,7 +79,29 @@ foreach inst [$block getInsts] {
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
   }
   if {[[$inst getMaster] getType] ne "CORE"} continue
-  incr changed
+  lappend changed $inst
+}
+set reach [expr {1 * $units}]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  incr neighbours
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -88,7 +113,7 @@ foreach net [dict values $dirty] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 961 "ECO: $changed cells new, resized or moved; [dict size $dirty] nets to reroute."
+utl::info FLW 961 "ECO: [llength $changed] cells new, resized or moved, $neighbours with their neighbours; [dict size $dirty] nets to reroute."
 
 global_route -end_incremental
 

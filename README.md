@@ -10,34 +10,40 @@ in a row under a top (`mysid`) with ten SRAMs, in ASAP7 at 1.06 GHz (943 ps).
 ![Routed mac_tile, 99.36 um square](runs/mac_tile_routed.png)
 
 The design is **not signed off**. The tile `mac_tile` is routed to GDS and
-its full `signoff run` gives SIGNOFF PASS. The top `mysid` is placed at
-943 ps from committed files, has its clock tree and routes globally with no
-overflow; it has no GDS and no full sign-off yet (see Status).
+its full `signoff run` gives SIGNOFF PASS. The top `mysid` is routed to GDS
+with 0 routing violations; its first full `signoff run` gives SIGNOFF FAIL
+(setup -29.5 ps, hold -3.7 ps, clock and pin slew, crossings and equivalence
+entries; see Status and runs/2026-12-24-top-routed.rst).
+
+![Routed mysid, 884.5 x 215.7 um](runs/mysid_routed.png)
 
 ## Targets and results
 
 Figures from commit `cd77d1f` (RTL, unchanged since), `dee68a9` (tile GDS and
-sign-off) and `e1d048c` (top placement, clock tree and global route). Records are in
+sign-off), `e1d048c` (top placement) and `4e53992` (top clock tree, route, GDS
+and first sign-off, run `top-route-1`). Records are in
 [runs/](runs/README.rst).
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off); top placed: +52.2 ps setup; top after its tree, functional constraints: -28.7 ps setup, -76.6 ps hold | `signoff run` on the tile; runs `top-place-4`, `top-cts-4` |
+| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off); top routed: -29.5 ps setup (45 endpoints), -3.7 ps hold (1 endpoint) (sign-off) | `signoff run` on each level; run `top-route-1` |
 | tile period at 16 MACs | at most 16,384 cycles | 16,384 with both streams at the tile rate | bench `workload` |
 | MACs per tile | 16 to 24 | 16 (`MAC_LANES` = 2) | bench `workload` |
 | tile cells | 21,000 planned, locked 42,000 | 42,745 after synthesis (47,212 at three lanes), 46,548 placed | runs `tile-synth-1`, `tile-route-1` |
 | top cells | 32,000 planned | 44,633 after synthesis, 45,145 placed | run `top-place-4` |
 | tile outline | square, 58% start | 99.36 um, 68.3% routed | run `tile-route-1` |
 | top outline | from the tile | 884.5 x 215.7 um | run `top-place-4` |
-| SLVT share | at most 35% | tile 18.9% routed; top 13.0% placed | `make check-slvt_share` |
+| SLVT share | at most 35% | tile 18.9% routed; top 10.6% routed | `make check-slvt_share` |
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | `make check-hold_buffers` |
 | tile skew, latency | | 46.8 ps, 333 ps | tile sign-off |
-| IR drop | 1% tile, 2% top | tile 0.614% at 25 mW (own check, top's M7 feed); 0.30% in sign-off | `make check-ir_drop`; tile sign-off |
+| IR drop | 1% tile, 2% top | tile 0.614% at 25 mW (own check, top's M7 feed); 0.30% in sign-off; both levels together 1.670% (own check, routed top); top's sign-off ir passes | `make check-ir_drop`; sign-off |
+| skew across tiles and top | at most 100 ps | 139.5 ps (routed top) | `make check-clock_skew` |
+| flat timing | no negative slack | slow setup -36.4 ps, fast hold -3.7 ps (routed top) | `make check-flat_timing` |
 | power, tile | | 11.32 mW at TT on the workload | tile sign-off |
 | bench | every run passes | 10 of 10, on RTL and on the tile's netlists | `signoff run --only bench,gatesim` |
 | coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants` |
-| scan shift | every chain | tile: 4 chains of 1,471 flops pass | `make check-scan-tile` |
+| scan shift | every chain | tile: 4 chains of 1,471 flops pass; top: 9 chains, 56,655 flops with the tiles', pass (placed top) | `make check-scan-tile`, `make check-scan-top` |
 | four-state reset check | no unknown control output | passed; bad input caught | `tests/xcheck/` |
 | weight latency | at most 12 cycles | 12 | `tb/unit/run_network_unit.sh` |
 
@@ -53,16 +59,21 @@ sign-off, the project's own checks (checks/), and the CI below.
 RTL freeze: the RTL is frozen at commit `cd77d1f`. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Open:
-- The top's detailed route, GDS and full `signoff run`. A first global
-  route overflowed horizontally in the die's middle; with the feeder band
-  doubled the second routes globally with no overflow
-  (runs/2026-12-24-top-first-pass.rst). After the tree the top misses setup
-  by 28.7 ps on a packer-to-settings path with 173 ps of clock skew, and
-  hold by 76.6 ps before routing repair.
-- The checks that need the routed top: flat timing, skew across tiles and
-  top, top IR drop, tile-to-tile net geometry and the top's scan chains.
-  Each has a row in signoff/pending.
+Open (each with its row in signoff/pending):
+- The top's sign-off (run `top-route-1`): setup -29.5 ps at func/SS on
+  collector write data, hold -3.7 ps at FF, clock-pin slew of 152 ps at TT
+  behind the collector's pixel clock gates, 157 pins over the slew limit at
+  SS, and the crossing and scan-input entries (now added, not yet re-run).
+  The `rtl` check finds 12 scaler registers restructured by synthesis; not
+  yet diagnosed.
+- The timing ECO on the routed top (`make top-eco`, flow/mysid/eco.tcl)
+  stops in detailed routing at DRT-1231 on a scan-enable pin, so sign-off
+  judges the database before the ECO.
+- Own checks on the routed top that miss: skew 139.5 ps against 100 ps,
+  flat timing (slow setup -36.4 ps, fast hold -3.7 ps), and top M6 shapes on
+  the reserved tracks over the tiles. SLVT share, IR drop and the top's scan
+  chains pass. The bad-input tests of the top halves did not run this time.
+- `make signoff` has not run end to end (see Full build).
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar.
@@ -94,8 +105,13 @@ missing and calls it.
 
 rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
 each level and then the project's checks with their bad-input tests. It has
-not yet run end to end, because the top is not yet routed. On 8 threads the tile takes about
-40 minutes to its views and its sign-off 20 minutes.
+not yet run end to end. From a clean clone on 8 threads it rebuilt the tile
+to its views in 37 minutes and the top to its clock tree in 44 more, with
+databases identical (MD5) to the incremental build's, and was stopped in the
+top's global route. In the incremental build the top's global route took
+44 minutes, detailed route about 50, the final report and GDS 12, and its
+`signoff run` 80 minutes with 6 jobs (drc 4,825 s of it); the tile's
+sign-off takes 20 minutes.
 
 ## Layout
 
