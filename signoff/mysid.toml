@@ -54,7 +54,11 @@ from = ["u_settings.tiles_out", "u_settings.tiles_in", "u_settings.stopped", "u_
 reason = "the status snapshot and error counts, which the ring node takes only when its synchronized status acknowledge arrives; the specification holds them still over the handshake (doc/spec.rst, Clocks, resets and modes)"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched by the flow after synthesis; the RTL ties each tile's scan inputs to 0 and the stitch joins them into the core chains"
+reason = "scan flops are swapped and stitched by the flow after synthesis; the RTL ties each tile's scan inputs to 0 and the stitch joins them into the core chains, and in functional mode each tile's scan enable, which is the top's scan_en, is 0, so that a tile reads no scan input"
+
+[[retimed]]
+registers = ["u_output.u_scaler.product_high_q*", "u_output.u_scaler.high_lower_q*"]
+reason = "synthesis packs each two-entry register array of the scaler into one register named after entry 0 (product_high_q[0] of 36 bits, high_lower_q[0] of 26 bits in the netlist); the rtl check then found no partner for 17 bits of each, and pair_high_q, which they feed, rests on the gate-level random runs"

@@ -97,3 +97,6 @@ export PRE_FINAL_REPORT_TCL = $(MYSID_FLOW)/layer_rc.tcl
 # Margins of the timing ECO on the routed database (ps), against the flow's constraints at both corners
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN  ?= 10
+# Clock pin slew that the ECO sizes and splits clock nets to, at SS (ps). Sign-off allows 60 ps at
+# TT; on the routed top the worst leaf read 158.6 ps at SS and 152.2 ps at TT.
+export ECO_CLOCK_SLEW   ?= 55
