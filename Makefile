@@ -319,7 +319,7 @@ CHECK_PY    = $(OPENROAD) -python -no_splash -threads 2 -exit
 CHECK_STA   = sta -no_splash -threads 2 -exit
 
 CHECK_SKEW = --tile-netlist $(TILE_RESULTS)/6_final.v --tile-spef $(TILE_RESULTS)/6_final.spef \
-             --tile-views $(TILE_VIEWS) --top-netlist $(TOP_FINAL)/6_final.v --top-spef $(TOP_FINAL)/6_final.spef
+             --top-netlist $(TOP_FINAL)/6_final.v --top-spef $(TOP_FINAL)/6_final.spef
 CHECK_FLAT = FLOW_HOME=$(FLOW_HOME) \
              FLAT_TIMING_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TIMING_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
              FLAT_TIMING_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TIMING_TOP_SPEF=$(TOP_FINAL)/6_final.spef

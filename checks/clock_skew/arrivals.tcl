@@ -1,12 +1,19 @@
-# Clock arrival at every register clock pin and at the clock pins of macros,
-# for one clock and one corner. Inputs come from CLOCK_SKEW_* environment
-# variables.
+# Clock arrival at every register clock pin of the whole design, tiles included, and at the
+# SRAMs' clock pins, for one clock and one corner. The design is read flat: the tile's netlist
+# and the top's, the top's parasitics and each tile's own (read_spef -path), as flat_timing
+# reads them. Inputs come from CLOCK_SKEW_* environment variables.
 foreach library $::env(CLOCK_SKEW_LIBS) {
   read_liberty $library
 }
+read_verilog $::env(CLOCK_SKEW_TILE_NETLIST)
 read_verilog $::env(CLOCK_SKEW_NETLIST)
 link_design $::env(CLOCK_SKEW_DESIGN)
 read_spef $::env(CLOCK_SKEW_SPEF)
+set tiles [get_cells -quiet -filter "ref_name == mac_tile" *]
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(CLOCK_SKEW_TILE_SPEF)
+}
+puts "TILES [llength $tiles]"
 
 # The SDC measures the registers' mean arrival for its port budgets, so the
 # parasitics come first and the tree counts as built.
@@ -28,7 +35,7 @@ proc arrival_pair {pin} {
   return [list $early $late]
 }
 
-# MACRO CLOCK PINS
+# SRAM CLOCK PINS
 set macro_masters {}
 foreach entry $::env(CLOCK_SKEW_MACROS) {
   lassign [split $entry :] master pin_name
@@ -43,7 +50,7 @@ foreach entry $::env(CLOCK_SKEW_MACROS) {
   }
 }
 
-# REGISTERS
+# REGISTERS, the tiles' among them
 set unclocked 0
 foreach pin [all_registers -clock [get_clocks $::env(CLOCK_SKEW_CLOCK)] -clock_pins -edge_triggered] {
   set master [get_property [get_cells -of_objects $pin] ref_name]

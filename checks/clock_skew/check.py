@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import subprocess
 import sys
 
@@ -22,12 +23,13 @@ def flow_libraries(corner):
     return found[-1], os.path.join(flow, "platforms", "asap7", "lib", "NLDM")
 
 
-def arrivals(label, libraries, netlist, design, spef, sdc, macros):
-    for path in [netlist, spef, sdc] + libraries:
+def arrivals(label, libraries, args, macros):
+    for path in [args.tile_netlist, args.tile_spef, args.top_netlist, args.top_spef, args.top_sdc] + libraries:
         if not os.path.isfile(path):
             raise SystemExit(f"FAIL clock_skew: {path} is missing")
-    environment = dict(os.environ, CLOCK_SKEW_LIBS=" ".join(libraries), CLOCK_SKEW_NETLIST=netlist,
-                       CLOCK_SKEW_DESIGN=design, CLOCK_SKEW_SPEF=spef, CLOCK_SKEW_SDC=sdc,
+    environment = dict(os.environ, CLOCK_SKEW_LIBS=" ".join(libraries), CLOCK_SKEW_NETLIST=args.top_netlist,
+                       CLOCK_SKEW_TILE_NETLIST=args.tile_netlist, CLOCK_SKEW_TILE_SPEF=args.tile_spef,
+                       CLOCK_SKEW_DESIGN="mysid", CLOCK_SKEW_SPEF=args.top_spef, CLOCK_SKEW_SDC=args.top_sdc,
                        CLOCK_SKEW_MACROS=" ".join(macros), CLOCK_SKEW_CLOCK="clk")
     result = subprocess.run(["sta", "-no_splash", "-threads", "2", "-exit", os.path.join(HERE, "arrivals.tcl")],
                             capture_output=True, text=True, env=environment, cwd=ROOT)
@@ -36,54 +38,52 @@ def arrivals(label, libraries, netlist, design, spef, sdc, macros):
         errors = [line for line in (result.stdout + result.stderr).splitlines() if "Error" in line or "error" in line]
         raise SystemExit(f"FAIL clock_skew: the {label} session did not finish (exit {result.returncode}): "
                          f"{errors[-1] if errors else 'no error line'}")
-    registers, pins, problems = {}, {}, []
+    registers, pins, problems, tiles = {}, {}, [], None
     for line in lines:
         words = line.split()
         if not words:
             continue
+        # Each arrival is taken midway between its early and late (derated) values
         if words[0] == "REGISTER" and len(words) == 4:
             registers[words[1]] = (float(words[2]) + float(words[3])) / 2
         elif words[0] == "MACRO" and len(words) == 5:
             pins[words[1]] = (words[2], (float(words[3]) + float(words[4])) / 2)
+        elif words[0] == "TILES" and len(words) == 2:
+            tiles = int(words[1])
         elif words[0] == "UNCLOCKED":
             problems.append(f"{label}: no clock reaches {words[1]}")
         elif words[0] == "UNCLOCKED_REGISTERS" and words[1] != "0":
             problems.append(f"{label}: no clock reaches {words[1]} registers")
     if not registers:
         raise SystemExit(f"FAIL clock_skew: the {label} session found no clocked register")
+    if tiles != args.tiles:
+        problems.append(f"{label}: {tiles} instances of mac_tile read, not {args.tiles}")
     return registers, pins, problems
 
 
 def corner_skew(corner, args):
     libraries, folder = flow_libraries(corner)
-    tile_registers, _, problems = arrivals(f"{corner} tile", libraries, args.tile_netlist, "mac_tile",
-                                           args.tile_spef, args.tile_sdc, [])
-    insertion = (min(tile_registers.values()), max(tile_registers.values()))
-    print(f"{corner}: tile insertion delay {insertion[0]:.1f} to {insertion[1]:.1f} ps over {len(tile_registers)} registers")
+    libraries = libraries + [os.path.join(folder, f"{name}.lib") for name in args.sram]
+    macros = [f"{name}:clk" for name in args.sram]
+    registers, pins, problems = arrivals(f"{corner} flat", libraries, args, macros)
 
-    suffix = {"slow": "ss", "fast": "ff"}[corner]
-    top_libraries = libraries + [os.path.join(args.tile_views, f"mac_tile_{suffix}.lib")]
-    top_libraries += [os.path.join(folder, f"{name}.lib") for name in args.sram]
-    macros = ["mac_tile:clk"] + [f"{name}:clk" for name in args.sram]
-    top_registers, pins, top_problems = arrivals(f"{corner} top", top_libraries, args.top_netlist, "mysid",
-                                                 args.top_spef, args.top_sdc, macros)
-    problems += top_problems
-
-    # Each tile's registers sit at its clock pin's arrival plus the tile's own insertion
-    points = [(time, name) for name, time in top_registers.items()]
-    tiles = sorted((name, time) for name, (master, time) in pins.items() if master == "mac_tile")
+    # The registers of each tile, by the instance that holds them, and the top's
+    groups = {}
+    for name, time in registers.items():
+        top = name.split("/", 1)[0]
+        key = top if re.fullmatch(r"u_tile\d+", top) and "/" in name else "top"
+        groups.setdefault(key, []).append(time)
+    tiles = sorted(key for key in groups if key != "top")
     if len(tiles) != args.tiles:
-        problems.append(f"{corner}: {len(tiles)} mac_tile clock pins found, not {args.tiles}")
-    for name, time in tiles:
-        points.append((time + insertion[0], f"{name} + earliest tile register"))
-        points.append((time + insertion[1], f"{name} + latest tile register"))
-        print(f"{corner}: {name} at {time:.1f} ps, its registers {time + insertion[0]:.1f} to {time + insertion[1]:.1f} ps")
-    srams = [time for name, (master, time) in pins.items() if master != "mac_tile"]
+        problems.append(f"{corner}: registers found in {len(tiles)} tiles, not {args.tiles}")
+    for key in tiles + ["top"]:
+        times = groups[key]
+        print(f"{corner}: {key}: {len(times)} registers at {min(times):.1f} to {max(times):.1f} ps")
+    srams = [time for name, (master, time) in pins.items()]
     if srams:
         print(f"{corner}: {len(srams)} SRAM clock pins at {min(srams):.1f} to {max(srams):.1f} ps (not counted)")
-    top_times = list(top_registers.values())
-    print(f"{corner}: {len(top_times)} top registers at {min(top_times):.1f} to {max(top_times):.1f} ps")
 
+    points = [(time, name) for name, time in registers.items()]
     earliest, latest = min(points), max(points)
     skew = latest[0] - earliest[0]
     print(f"{corner}: skew {skew:.1f} ps, from {earliest[1]} at {earliest[0]:.1f} ps to {latest[1]} at {latest[0]:.1f} ps")
@@ -94,8 +94,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--tile-spef", required=True)
-    parser.add_argument("--tile-sdc", default="constraints/mac_tile_func.sdc")
-    parser.add_argument("--tile-views", required=True, help="folder of mac_tile_ss.lib and mac_tile_ff.lib")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--top-sdc", default="constraints/mysid_func.sdc")
@@ -103,7 +101,7 @@ def main():
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     args = parser.parse_args()
-    for name in ("tile_netlist", "tile_spef", "tile_sdc", "tile_views", "top_netlist", "top_spef", "top_sdc"):
+    for name in ("tile_netlist", "tile_spef", "top_netlist", "top_spef", "top_sdc"):
         setattr(args, name, os.path.abspath(getattr(args, name)))
         if not os.path.exists(getattr(args, name)):
             raise SystemExit(f"FAIL clock_skew: {getattr(args, name)} is missing")
