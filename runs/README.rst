@@ -169,3 +169,13 @@ says so.
      - 0 (routing), drc passes
      - 57,846 cells
      - :doc:`2026-12-24-top-routed`
+   * - top-eco-1
+     - ``mysid``
+     - ECO, fresh global route
+     - -106.1 (sign-off, SS)
+     - -2,343
+     - -27.2 (sign-off, FF)
+     - 0
+     - 0 (routing), drc not run
+     -
+     - :doc:`2026-12-24-top-eco`

@@ -100,3 +100,5 @@ export ECO_HOLD_MARGIN  ?= 10
 # Clock pin slew that the ECO sizes and splits clock nets to, at SS (ps). Sign-off allows 60 ps at
 # TT; on the routed top the worst leaf read 158.6 ps at SS and 152.2 ps at TT.
 export ECO_CLOCK_SLEW   ?= 55
+# SRAM clock pins: the flow's extraction read 377 ps where sign-off read 496 ps against 320 ps
+export ECO_MACRO_CLOCK_SLEW ?= 200

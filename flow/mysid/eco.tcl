@@ -1,13 +1,13 @@
 # Timing ECO on the routed top
 #
-# Reads the routed database of the base variant with its extracted parasitics at both corners,
-# repairs setup and then hold in place, legalises only new and resized cells, reroutes only the
-# nets whose pins were added or moved, refills and writes 6_1_fill.odb of this variant. The
-# Makefile then runs the flow's final report and GDS on it. With nothing to repair, the database
-# passes through unchanged but for fill.
+# Reads the routed database of the base variant with its extracted parasitics at both corners;
+# sizes and splits clock nets whose clock pins are over the slew aims, repairs data slew, then
+# setup and then hold in place; legalises only new and resized cells; rebuilds every signal wire
+# along the routing stage's guides (new guides for the touched nets); refills and writes
+# 6_1_fill.odb of this variant. The Makefile then runs the flow's final report and GDS on it.
 #
 # Environment: ECO_SOURCE (results folder of the routed base variant), ECO_SETUP_MARGIN and
-# ECO_HOLD_MARGIN (ps).
+# ECO_HOLD_MARGIN (ps), ECO_CLOCK_SLEW and ECO_MACRO_CLOCK_SLEW (ps, at SS).
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE)
 file copy -force $source_dir/6_final.odb $::env(RESULTS_DIR)/eco_in.odb
@@ -44,8 +44,12 @@ global_route -start_incremental
 # driver keeps: a net's driver (a clock buffer or clock gate) grows one size a round while a
 # register or SRAM clock pin on it is over ECO_CLOCK_SLEW (the tiles' pins hang on the balanced
 # trunk and are left alone); a leaf net still over after the
-# largest size has its sinks split between two new buffers, each at the middle of its half.
+# largest size has its sinks split between two new buffers, each at the middle of its half, if a
+# clock gate lies above it. Ungated leaves, which clock the port registers, are only sized: in
+# a run that split them too, the packer's port registers on a split leaf (clkbuf_leaf_205)
+# ran 67 ps behind the port registers' mean against 47 ps.
 set ::eco_clock_slew $::env(ECO_CLOCK_SLEW)
+set ::eco_macro_clock_slew $::env(ECO_MACRO_CLOCK_SLEW)
 set ::eco_sizes {
   BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
@@ -58,34 +62,38 @@ proc eco_next_size {master} {
   return $next
 }
 
-# Each clock net below the clock ports, with its driver: buffers and clock gates
+# Each clock net below the clock ports, with its driver (a buffer or a clock gate) and whether
+# a clock gate lies above it
 proc eco_clock_nets {} {
   set block [ord::get_db_block]
   set result {}
   set nets {}
   foreach port {clk ring_clk} {
-    lappend nets [[$block findBTerm $port] getNet]
+    lappend nets [list [[$block findBTerm $port] getNet] 0]
   }
   set seen [dict create]
   while {[llength $nets]} {
     set next {}
-    foreach net $nets {
+    foreach entry $nets {
+      lassign $entry net gated
       if {[dict exists $seen [$net getName]]} continue
       dict set seen [$net getName] 1
       foreach sink [$net getITerms] {
         if {![$sink isInputSignal]} continue
         set inst [$sink getInst]
         set master [[$inst getMaster] getName]
+        set below $gated
         if {[regexp {^(BUF|HB)} $master]} {
           set out [[$inst findITerm Y] getNet]
         } elseif {[string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK"} {
           set out [[$inst findITerm GCLK] getNet]
+          set below 1
         } else {
           continue
         }
         if {$out eq "NULL"} continue
-        lappend result [list $inst $out]
-        lappend next $out
+        lappend result [list $inst $out $below]
+        lappend next [list $out $below]
       }
     }
     set nets $next
@@ -93,9 +101,11 @@ proc eco_clock_nets {} {
   return $result
 }
 
-# The worst slew (ps) on a net's register and SRAM clock pins, and those pins
+# How far (ps) a net's worst register clock pin is over ECO_CLOCK_SLEW, or its SRAM clock pin
+# over ECO_MACRO_CLOCK_SLEW, and the register clock pins. An SRAM's clock gate grows only as
+# far as the slew limit asks: each size takes latency off the SRAM's capture clock.
 proc eco_clock_sinks {net} {
-  set worst 0.0
+  set excess -1e30
   set pins {}
   foreach sink [$net getITerms] {
     if {![$sink isInputSignal]} continue
@@ -103,25 +113,27 @@ proc eco_clock_sinks {net} {
     set master [$inst getMaster]
     set name [[$sink getMTerm] getName]
     if {[regexp {^(DFF|SDF)} [$master getName]] && $name eq "CLK"} {
+      set limit $::eco_clock_slew
+      lappend pins $sink
     } elseif {[string match fakeram* [$master getName]] && $name eq "clk"} {
+      set limit $::eco_macro_clock_slew
     } else {
       continue
     }
-    lappend pins $sink
     # get_property gives the slew in the library's unit, ps
     set slew [get_property [get_pins [$sink getName]] slew_max]
-    if {$slew > $worst} { set worst $slew }
+    set excess [expr {max($excess, $slew - $limit)}]
   }
-  return [list $worst $pins]
+  return [list $excess $pins]
 }
 
 set clock_resized 0
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
   foreach entry [eco_clock_nets] {
-    lassign $entry inst net
-    lassign [eco_clock_sinks $net] worst pins
-    if {![llength $pins] || $worst <= $::eco_clock_slew} continue
+    lassign $entry inst net gated
+    lassign [eco_clock_sinks $net] excess pins
+    if {$excess <= 0} continue
     set next [eco_next_size [[$inst getMaster] getName]]
     if {$next eq ""} continue
     replace_cell [$inst getName] $next
@@ -132,9 +144,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set clock_split 0
 foreach entry [eco_clock_nets] {
-  lassign $entry inst net
-  lassign [eco_clock_sinks $net] worst pins
-  if {[llength $pins] < 4 || $worst <= $::eco_clock_slew} continue
+  lassign $entry inst net gated
+  if {!$gated} continue
+  lassign [eco_clock_sinks $net] excess pins
+  if {[llength $pins] < 4 || $excess <= 0} continue
   set points {}
   foreach pin $pins {
     lassign [$pin getAvgXY] found x y
@@ -202,78 +215,39 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are rebuilt from scratch, and so are the
-# nets of the cells beside it (within 1 um): on the routed top, the router otherwise stopped at
-# DRT-1231 on a neighbour's pin whose old wiring blocked its only access point.
-set dirty [dict create]
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
   }
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  lappend changed $inst
-}
-set reach [expr {1 * $units}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  set near 0
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} continue
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set dirty [$net getName] $net
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr changed
   }
 }
-foreach net [dict values $dirty] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 961 "ECO: [llength $changed] cells new, resized or moved, $neighbours with their neighbours; [dict size $dirty] nets to reroute."
 
+# The incremental global route gives new guides to the nets that the ECO touched and keeps
+# every other net's guides from the routing stage. Every signal wire that has guides is then
+# rebuilt by the detailed router along them. Rerouting only the touched nets stopped three
+# times at DRT-1231, each on a scan enable pin beside a changed cell, since the router's new
+# pin access saw the old wires of untouched nets; a fresh global route instead lengthened
+# nets that the repairs had been judged on (an SRAM write-data net went from 28 to 51 fF).
 global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+utl::info FLW 961 "ECO: $changed cells new, resized or moved; $rerouted nets rerouted along their guides."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
-# Should the router still find a pin without an access point (DRT-1231), every signal wire is
-# rebuilt from a fresh global route instead, as in the flow's own routing stage.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  utl::warn FLW 964 "ECO: incremental routing stopped ($message); all signal nets are rerouted."
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
-    -congestion_iterations 30 -verbose
-  detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 if {![design_is_routed]} {
   utl::error FLW 962 "The ECO left nets unrouted."
 }

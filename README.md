@@ -12,16 +12,18 @@ in a row under a top (`mysid`) with ten SRAMs, in ASAP7 at 1.06 GHz (943 ps).
 The design is **not signed off**. The tile `mac_tile` is routed to GDS and
 its full `signoff run` gives SIGNOFF PASS. The top `mysid` is routed to GDS
 with 0 routing violations; its first full `signoff run` gives SIGNOFF FAIL
-(setup -29.5 ps, hold -3.7 ps, clock and pin slew, crossings and equivalence
-entries; see Status and runs/2026-12-24-top-routed.rst).
+(setup -29.5 ps, hold -3.7 ps, clock and pin slew; see Status,
+runs/2026-12-24-top-routed.rst and runs/2026-12-24-top-eco.rst). The
+crossing, equivalence and RTL entries missing from that run now pass.
 
 ![Routed mysid, 884.5 x 215.7 um](runs/mysid_routed.png)
 
 ## Targets and results
 
 Figures from commit `cd77d1f` (RTL, unchanged since), `dee68a9` (tile GDS and
-sign-off), `e1d048c` (top placement) and `4e53992` (top clock tree, route, GDS
-and first sign-off, run `top-route-1`). Records are in
+sign-off), `e1d048c` (top placement), `4e53992` (top clock tree, route, GDS
+and first sign-off, run `top-route-1`) and `e97e084` (flat skew check on that
+database). Records are in
 [runs/](runs/README.rst).
 
 | target | specification | measured | where |
@@ -37,7 +39,7 @@ and first sign-off, run `top-route-1`). Records are in
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | `make check-hold_buffers` |
 | tile skew, latency | | 46.8 ps, 333 ps | tile sign-off |
 | IR drop | 1% tile, 2% top | tile 0.614% at 25 mW (own check, top's M7 feed); 0.30% in sign-off; both levels together 1.670% (own check, routed top); top's sign-off ir passes | `make check-ir_drop`; sign-off |
-| skew across tiles and top | at most 100 ps | 139.5 ps (routed top) | `make check-clock_skew` |
+| skew across tiles and top | at most 100 ps | 101.9 ps at SS, 85.2 ps at FF, read flat (routed base top, check of `e97e084`) | `make check-clock_skew` |
 | flat timing | no negative slack | slow setup -36.4 ps, fast hold -3.7 ps (routed top) | `make check-flat_timing` |
 | power, tile | | 11.32 mW at TT on the workload | tile sign-off |
 | bench | every run passes | 10 of 10, on RTL and on the tile's netlists | `signoff run --only bench,gatesim` |
@@ -60,19 +62,24 @@ RTL freeze: the RTL is frozen at commit `cd77d1f`. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 Open (each with its row in signoff/pending):
-- The top's sign-off (run `top-route-1`): setup -29.5 ps at func/SS on
-  collector write data, hold -3.7 ps at FF, clock-pin slew of 152 ps at TT
-  behind the collector's pixel clock gates, 157 pins over the slew limit at
-  SS, and the crossing and scan-input entries (now added, not yet re-run).
-  The `rtl` check finds 12 scaler registers restructured by synthesis; not
-  yet diagnosed.
-- The timing ECO on the routed top (`make top-eco`, flow/mysid/eco.tcl)
-  stops in detailed routing at DRT-1231 on a scan-enable pin, so sign-off
-  judges the database before the ECO.
-- Own checks on the routed top that miss: skew 139.5 ps against 100 ps,
-  flat timing (slow setup -36.4 ps, fast hold -3.7 ps), and top M6 shapes on
-  the reserved tracks over the tiles. SLVT share, IR drop and the top's scan
-  chains pass. The bad-input tests of the top halves did not run this time.
+- The top's sign-off (run `top-route-1`, on the routed base database):
+  setup -29.5 ps at func/SS on collector write data, hold -3.7 ps at FF,
+  clock-pin slew of 152 ps at TT behind the collector's pixel clock gates,
+  and 157 pins over the slew limit at SS. The crossing, scan-input and
+  register-packing entries added since make crossings, equiv and rtl pass
+  on that database (runs/2026-12-24-top-eco.rst).
+- The timing ECO on the routed top (`make top-eco`, flow/mysid/eco.tcl).
+  Its first run here (`top-eco-1`) routed to 0 violations but lost setup
+  (-106.1 ps in sign-off) to a fresh global route and an over-sized SRAM
+  clock gate, and was not adopted; clock-pin slew fell there from 152.2 ps
+  on 86 pins to 90.4 ps on 20. The second run (`top-eco-2`, which routes
+  along the routing stage's guides) was still in detailed routing when
+  these files were committed; its outcome is not known. Sign-off and the
+  checks judge the routed base database.
+- Own checks on the routed base top that miss: skew 101.9 ps against 100 ps
+  (the top's own tree), flat timing (slow setup -36.4 ps, fast hold
+  -3.7 ps), and top M6 shapes on the reserved tracks over the tiles. SLVT
+  share, IR drop and the top's scan chains pass.
 - `make signoff` has not run end to end (see Full build).
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
@@ -105,13 +112,24 @@ missing and calls it.
 
 rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
 each level and then the project's checks with their bad-input tests. It has
-not yet run end to end. From a clean clone on 8 threads it rebuilt the tile
-to its views in 37 minutes and the top to its clock tree in 44 more, with
-databases identical (MD5) to the incremental build's, and was stopped in the
-top's global route. In the incremental build the top's global route took
-44 minutes, detailed route about 50, the final report and GDS 12, and its
-`signoff run` 80 minutes with 6 jobs (drc 4,825 s of it); the tile's
-sign-off takes 20 minutes.
+not yet run end to end. From a clean clone of `810cae5` on 8 threads
+(started 15:13, ended by hand at 20:30 once both GDS were written) it
+rebuilt the tile to its views in 51 minutes, the top to its clock tree in 61
+more, and the top through routing, final report and GDS in 3 h 26 min more,
+of which detailed route took about 2 h 20 min: it shared the machine with
+the ECO runs `top-eco-1` and `top-eco-2`, and its router was held for 16
+minutes so that two routers never ran at once. Against the incremental
+build, the top's `4_cts.odb`, `5_route.odb`, `6_final.odb` and `6_final.v`
+and the tile's LEF, netlist and three Liberty views are identical (MD5);
+the SPEFs differ only in their `*DATE` line; the GDS files have the same
+size and differ in 1,362 bytes (a geometric comparison was not run); the
+top's `5_1_grt.odb` differs in size, which was not looked into, while the
+routed database after it is identical. The sign-off steps were not reached:
+they need about 2.5 hours more (the tile's `signoff run` takes 20 minutes,
+the top's 80 with 6 jobs, of which drc 4,825 s, and the checks about an hour
+with the top's scan shift at 33 minutes). Without other load, the
+incremental build's top took 44 minutes for global route, about 50 for
+detailed route and 12 for the final report and GDS.
 
 ## Layout
 
