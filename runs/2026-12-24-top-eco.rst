@@ -1,5 +1,5 @@
 Top: sign-off entries, flat skew, and the timing ECO on the routed top
-=====================================================================
+======================================================================
 
 This record follows :doc:`2026-12-24-top-routed`. It starts from the routed
 base database of run ``top-route-1`` (commit ``810cae5``), which it does not
@@ -121,7 +121,12 @@ There is no incremental attempt any more::
 Setup repair ended at +5.4 ps by its estimate (14 cells resized, one pin
 swap), data-slew repair added 54 buffers.
 
-ECO2_RESULT
+Its detailed route had 19,901 violations after the first pass (19,385 in
+``top-eco-1``, 19,867 in the routing stage) and was at 15,241 a third of the
+way through its second pass when these files were committed. It did not
+finish in this session: it has no database, no final report and no sign-off,
+and its outcome is not known. Its route waited 80 minutes for the clean
+rebuild's router, so that two routers never held memory at once.
 
 Bad-input tests of the checks on the routed top
 -----------------------------------------------
@@ -138,7 +143,9 @@ when its check fails on it:
 - ``make test-check-flat_timing``: heavy loads on the tile outputs give
   -414.4 ps of setup between ``u_tile1`` and ``u_tile2`` (from -36.4 ps):
   ok.
-- ``make test-check-ir_drop``: IRDROP_RESULT
+- ``make test-check-ir_drop``: with 13 VDD straps on M5 removed over the
+  middle third of the tile, the drop rises from 1.67% (a pass) to 9.130% in
+  the tile and 10.114% together: ok.
 
 Clean rebuild
 -------------

@@ -179,3 +179,13 @@ says so.
      - 0 (routing), drc not run
      -
      - :doc:`2026-12-24-top-eco`
+   * - top-eco-2
+     - ``mysid``
+     - ECO along the routing guides, detailed route not finished
+     - +5.4 (ECO estimate)
+     -
+     -
+     -
+     - 19,901 after the first pass
+     -
+     - :doc:`2026-12-24-top-eco`

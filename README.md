@@ -73,13 +73,15 @@ Open (each with its row in signoff/pending):
   (-106.1 ps in sign-off) to a fresh global route and an over-sized SRAM
   clock gate, and was not adopted; clock-pin slew fell there from 152.2 ps
   on 86 pins to 90.4 ps on 20. The second run (`top-eco-2`, which routes
-  along the routing stage's guides) was still in detailed routing when
-  these files were committed; its outcome is not known. Sign-off and the
+  along the routing stage's guides) did not finish its detailed route in
+  the session; its outcome is not known. Sign-off and the
   checks judge the routed base database.
 - Own checks on the routed base top that miss: skew 101.9 ps against 100 ps
   (the top's own tree), flat timing (slow setup -36.4 ps, fast hold
   -3.7 ps), and top M6 shapes on the reserved tracks over the tiles. SLVT
-  share, IR drop and the top's scan chains pass.
+  share, IR drop and the top's scan chains pass. The bad-input tests of
+  clock_skew, net_geometry, flat_timing and ir_drop fail their checks on the
+  routed top, as they should.
 - `make signoff` has not run end to end (see Full build).
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
