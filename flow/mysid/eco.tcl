@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 # The reserved M6 tracks over the tiles are blocked before any guide or wire is rebuilt
 source $::env(MYSID_FLOW)/reserved_tracks.tcl
-mysid_reserve_m6_tracks
+mysid_reserve_m6_tracks tile
 global_route -start_incremental
 
 # CLOCK PIN SLEW
