@@ -401,6 +401,8 @@ test-check-ir_drop:
 # side by side (SIGNOFF_JOBS): the tile's sign-off and the tile's checks while
 # the top is built, the top's checks beside the top's sign-off. The flow's own
 # make runs one step at a time (-j1 below), whatever the outer make's -j.
+# Each sign-off writes its figures to runs/signoff.csv (--record), which the
+# record check of later runs compares with.
 SIGNOFF_JOBS ?= 4
 TILE_CHECKS   = check-scan-tile test-check-scan check-hold_buffers test-check-hold_buffers
 TOP_CHECKS    = check-slvt_share test-check-slvt_share check-net_geometry test-check-net_geometry \
@@ -414,10 +416,10 @@ signoff:
 signoff-steps: signoff-tile signoff-top $(TILE_CHECKS) $(TOP_CHECKS)
 
 signoff-tile: tile-abstract
-	signoff run signoff/mac_tile.toml -j $(NUM_CORES) --out build/signoff/mac_tile
+	signoff run signoff/mac_tile.toml -j $(NUM_CORES) --record --out build/signoff/mac_tile
 
 signoff-top: tile-abstract $(TOP_FINAL_TARGET)
-	signoff run signoff/mysid.toml -j $(NUM_CORES) --out build/signoff/mysid
+	signoff run signoff/mysid.toml -j $(NUM_CORES) --record --out build/signoff/mysid
 
 # Only under make signoff do the checks wait for their databases; run alone,
 # each reads what is built.
