@@ -1,14 +1,18 @@
 # Timing ECO on the routed top
 #
-# Reads the routed database of the base variant with its extracted parasitics at both corners;
-# sizes and splits clock nets whose clock pins are over the slew aims, repairs data slew, then
-# setup and then hold in place; legalises only new and resized cells; rebuilds every signal wire
-# along the routing stage's guides (new guides for the touched nets), with the reserved M6
-# tracks over the tiles blocked (flow/mysid/reserved_tracks.tcl); refills and writes
-# 6_1_fill.odb of this variant. The Makefile then runs the flow's final report and GDS on it.
+# Reads the routed database of the base variant with its extracted parasitics at both corners
+# (placement estimates for the nets the ECO makes); sizes, splits and clones clock drivers whose
+# clock pins are over the slew aims; reads the constraints again so that the port budgets follow
+# the edited tree; repairs data slew, then setup and then hold in place; legalises only new and
+# resized cells; rebuilds every signal wire along the routing stage's guides (new guides for the
+# touched nets), with the reserved M6 tracks over the tiles blocked
+# (flow/mysid/reserved_tracks.tcl); refills and writes 6_1_fill.odb and the constraints as
+# they stand, 6_1_fill.sdc, of this variant. The Makefile then runs the flow's final report and
+# GDS on it.
 #
-# Environment: ECO_SOURCE (results folder of the routed base variant), ECO_SETUP_MARGIN and
-# ECO_HOLD_MARGIN (ps), ECO_CLOCK_SLEW and ECO_MACRO_CLOCK_SLEW (ps, at SS).
+# Environment: ECO_SOURCE (results folder of the routed base variant), MYSID_SDC (the flow's
+# constraints), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_CLOCK_SLEW and
+# ECO_MACRO_CLOCK_SLEW (ps, at SS).
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE)
 file copy -force $source_dir/6_final.odb $::env(RESULTS_DIR)/eco_in.odb
@@ -16,9 +20,20 @@ file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/eco_in.sdc
 load_design eco_in.odb eco_in.sdc
 source $::env(MYSID_FLOW)/layer_rc.tcl
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $source_dir/6_final.spef
+# Placement estimates first, then the extracted wiring over them: routed nets keep their
+# extraction, and a net that the ECO makes is estimated from its placement. With the
+# extraction alone, new nets had no parasitics (EST-0027) and were judged by pin loads, so that
+# 54 slew buffers of an earlier run went over the slew limit once routed. Edits outside the
+# resizer's commands (sizes, clones) leave their nets to be estimated again, which the next
+# resizer command refuses (EST-0104), so the pair is repeated after such edits. A net that lost
+# sinks keeps its extracted wiring to them, which overstates its load.
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  }
 }
+eco_parasitics
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -49,9 +64,12 @@ global_route -start_incremental
 # register or SRAM clock pin on it is over ECO_CLOCK_SLEW (the tiles' pins hang on the balanced
 # trunk and are left alone); a leaf net still over after the
 # largest size has its sinks split between two new buffers, each at the middle of its half, if a
-# clock gate lies above it. Ungated leaves, which clock the port registers, are only sized: in
-# a run that split them too, the packer's port registers on a split leaf (clkbuf_leaf_205)
-# ran 67 ps behind the port registers' mean against 47 ps.
+# clock gate lies above it. Ungated leaves, which clock the port registers, are not split in
+# series: in a run that did so, the packer's port registers on a split leaf (clkbuf_leaf_205)
+# ran 67 ps behind the port registers' mean against 47 ps. An ungated leaf still over after the
+# largest size is instead split by a clone: a second driver of the same size on the same input
+# net takes the half of the sinks away from the first, so no stage is added to either half
+# (the run with sizing alone left 27 collector pins at 104.8 ps against 60 ps at TT).
 set ::eco_clock_slew $::env(ECO_CLOCK_SLEW)
 set ::eco_macro_clock_slew $::env(ECO_MACRO_CLOCK_SLEW)
 set ::eco_sizes {
@@ -146,6 +164,7 @@ for {set round 0} {$round < 4} {incr round} {
   incr clock_resized $changed
   if {!$changed} break
 }
+eco_parasitics
 set clock_split 0
 foreach entry [eco_clock_nets] {
   lassign $entry inst net gated
@@ -174,7 +193,105 @@ foreach entry [eco_clock_nets] {
     [[lindex $part 0 3] getNet] setSigType CLOCK
   }
 }
-utl::info FLW 963 "ECO: $clock_resized clock drivers resized, $clock_split clock buffers added to split leaves."
+
+# Sinks of a leaf in two halves along the longer side of their bounding box: {near far}, the
+# first half the nearer to the point given
+proc eco_halves {pins x0 y0} {
+  set points {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $x $y $pin]
+  }
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set low [lrange $points 0 [expr {$half - 1}]]
+  set high [lrange $points $half end]
+  set mid [lindex $points $half $axis]
+  set own [expr {$axis == 0 ? $x0 : $y0}]
+  if {$own < $mid} {
+    return [list $low $high]
+  }
+  return [list $high $low]
+}
+proc eco_centre {points} {
+  set n [llength $points]
+  list [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double($n))}] \
+       [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double($n))}]
+}
+# A buffer-driven leaf still over grows a size a round, and once at the largest it is split by
+# a clone; leaves behind the split buffers above are judged again with them. A net that lost
+# half its sinks to a clone is not judged again: it keeps its extraction, wires to the moved
+# sinks included (in a trial, a leaf of 14 sinks read as far over with 7, and then with 3).
+set clock_cloned 0
+set cloned_nets [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  eco_parasitics
+  set changed 0
+  foreach entry [eco_clock_nets] {
+    lassign $entry inst net gated
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[dict exists $cloned_nets [$net getName]]} continue
+    lassign [eco_clock_sinks $net] excess pins
+    if {[llength $pins] < 4 || $excess <= 0} continue
+    set next [eco_next_size [[$inst getMaster] getName]]
+    if {$next ne ""} {
+      replace_cell [$inst getName] $next
+      incr clock_resized
+      incr changed
+      continue
+    }
+    # Only a leaf: no sink drives the tree on (a dummy load of the tree builder, whose output
+    # is open, stays with the first driver)
+    set inner 0
+    foreach t [$net getITerms] {
+      if {![$t isInputSignal]} continue
+      set sink [$t getInst]
+      if {[regexp {^(BUF|HB|ICG|INV)} [[$sink getMaster] getName]]} {
+        foreach out [$sink getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set inner 1 }
+        }
+      }
+    }
+    if {$inner} continue
+    set input [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x0 y0
+    lassign [eco_halves $pins $x0 $y0] near far
+    set name eco_clk_clone_[incr clock_cloned]
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $clone_net
+    foreach p $far {
+      set pin [lindex $p 2]
+      $pin disconnect
+      $pin connect $clone_net
+    }
+    dict set cloned_nets [$net getName] 1
+    $clone setLocation {*}[eco_centre $far]
+    $clone setPlacementStatus PLACED
+    $inst setLocation {*}[eco_centre $near]
+    incr changed
+  }
+  if {!$changed} break
+}
+utl::info FLW 963 "ECO: $clock_resized clock drivers resized, $clock_split clock buffers added to\
+  split gated leaves, $clock_cloned clones added to split leaves at the largest buffer."
+
+# PORT BUDGETS AFTER THE CLOCK EDITS
+# The budgets count from the pin at the registers' mean clock arrival (constraints/mysid.sdc),
+# which the edits above move. The routing stage's SDC keeps the pin chosen after the tree:
+# in an earlier run it lay 7.1 ps before the one that sign-off chose on the final layout. The
+# SDC is read again, and the extraction after it, since a load set after the parasitics is
+# timed wrongly until they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(MYSID_SDC)
+eco_parasitics
+report_slack "after the clock edits and the budgets read again"
 
 # Pin slew and capacitance on data nets, which routing lengthened
 repair_design -slew_margin 5 -cap_margin 5 -verbose
@@ -262,4 +379,4 @@ check_placement
 
 # Slack after the ECO comes from the flow's final report, which extracts the new wiring.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
