@@ -209,3 +209,13 @@ says so.
      - tile: SIGNOFF PASS
      -
      - :doc:`2026-12-25-top-eco3`
+   * - make-signoff-b8c905b
+     - both
+     - ``make signoff`` from a clean clone, end to end in 5 h 33 min; the top's routing stage, ECO (clones, estimates, constraints read again) and sign-off
+     - -57.8 (sign-off, SS)
+     - -126.0
+     - +2.9 (sign-off, FF); -10.6 (shift, SS)
+     - 0
+     - 0 (routing), drc passes
+     - 101,004 (design area with the tiles and SRAMs)
+     - :doc:`2026-12-25-make-signoff`

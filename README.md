@@ -12,39 +12,43 @@ in a row under a top (`mysid`) with ten SRAMs, in ASAP7 at 1.06 GHz (943 ps).
 The design is **not signed off**. The tile `mac_tile` is routed to GDS and
 its full `signoff run` gives SIGNOFF PASS. The top `mysid` is routed to GDS,
 and its timing ECO (`make top-eco`) is routed to 0 violations on top of
-that; the ECO's database is the top's final one. Its full `signoff run`
-gives SIGNOFF OPEN, not signed off: 26 entries pass, drc and lvs among
-them; setup misses by 9.2 ps on an input path, and 27 clock pins and 27
-data pins are over their slew limits (see Status and
-runs/2026-12-25-top-eco3.rst).
+that; the ECO's database is the top's final one. `make signoff` has run end
+to end from a clean clone in 5 h 33 min (run `make-signoff-b8c905b`). Its
+top sign-off is not passed: 25 entries pass, drc, lvs and routing among
+them; setup misses by 57.8 ps on a stream input, port skew and the clock
+skew across tiles and top are over their limits, 11 pins are over the slew limit, and the
+verdict read FAIL only because a pending row outlived its miss (see Status
+and runs/2026-12-25-make-signoff.rst).
 
-![Routed mysid after the ECO, 884.5 x 215.7 um](runs/mysid_eco_routed.png)
+![Routed mysid after the ECO, 884.5 x 215.7 um](runs/mysid_make_signoff_routed.png)
 
 ## Targets and results
 
 Figures from commit `cd77d1f` (RTL, unchanged since), `dee68a9` (tile GDS and
-sign-off), `e1d048c` (top placement), `4e53992` (top clock tree, route and
-GDS, run `top-route-1`) and `3331993` (the ECO on that database, run
-`top-eco-3`, its sign-off and the own checks on it). Records are in
-[runs/](runs/README.rst).
+sign-off), `e1d048c` (top placement) and `b8c905b` (`make signoff` from a
+clean clone, run `make-signoff-b8c905b`: the top's clock tree, route, ECO
+and GDS, both sign-offs and the own checks). Records are in
+[runs/](runs/README.rst); the earlier ECO run `top-eco-3` (commit `3331993`)
+is in runs/2026-12-25-top-eco3.rst.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off); top after the ECO: -9.2 ps setup (7 endpoints, TNS -33.5 ps), +6.0 ps hold (sign-off; -29.5 ps and -3.7 ps before the ECO) | `signoff run` on each level; runs `top-route-1`, `top-eco-3` |
+| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off); top after the ECO: -57.8 ps setup (3 endpoints, TNS -126.0 ps), +2.9 ps hold at FF, -10.6 ps hold in shift mode at SS (sign-off; -11.6 ps and -0.2 ps on the routed base before the ECO) | `signoff run` on each level; run `make-signoff-b8c905b` |
 | tile period at 16 MACs | at most 16,384 cycles | 16,384 with both streams at the tile rate | bench `workload` |
 | MACs per tile | 16 to 24 | 16 (`MAC_LANES` = 2) | bench `workload` |
 | tile cells | 21,000 planned, locked 42,000 | 42,745 after synthesis (47,212 at three lanes), 46,548 placed | runs `tile-synth-1`, `tile-route-1` |
 | top cells | 32,000 planned | 44,633 after synthesis, 45,145 placed | run `top-place-4` |
 | tile outline | square, 58% start | 99.36 um, 68.3% routed | run `tile-route-1` |
 | top outline | from the tile | 884.5 x 215.7 um | run `top-place-4` |
-| SLVT share | at most 35% | tile 18.9% routed; top 10.6% after the ECO | `make check-slvt_share` |
+| SLVT share | at most 35% | tile 18.9% routed; top 10.74% after the ECO | `make check-slvt_share` |
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | `make check-hold_buffers` |
 | tile skew, latency | | 46.8 ps, 333 ps | tile sign-off |
 | IR drop | 1% tile, 2% top | tile 0.614% at 25 mW (own check, top's M7 feed); 0.30% in sign-off; both levels together 1.670% (own check, top after the ECO); top's sign-off ir passes | `make check-ir_drop`; sign-off |
-| skew across tiles and top | at most 100 ps | 99.9 ps at SS, 83.3 ps at FF, read flat (top after the ECO; 101.9 ps before it) | `make check-clock_skew` |
-| flat timing | no negative slack | slow setup -13.9 ps, fast hold +0.9 ps (top after the ECO; -36.4 ps and -3.7 ps before it) | `make check-flat_timing` |
-| tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass (longest 8.868 um of 10.160); no wire on a reserved track (top after the ECO; 15 shapes before it) | `make check-net_geometry` |
+| skew across tiles and top | at most 100 ps | 130.6 ps at SS, 111.8 ps at FF, read flat (top after the ECO; 99.9 ps in `top-eco-3`) | `make check-clock_skew` |
+| flat timing | no negative slack | slow setup -96.0 ps, fast hold -7.1 ps (top after the ECO) | `make check-flat_timing` |
+| tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no wire on a reserved track (top after the ECO) | `make check-net_geometry` |
 | power, tile | | 11.32 mW at TT on the workload | tile sign-off |
+| power, top | | 127.3 mW at TT, the eight tiles' 11.32 mW each included | top sign-off, run `make-signoff-b8c905b` |
 | bench | every run passes | 10 of 10, on RTL and on the tile's netlists | `signoff run --only bench,gatesim` |
 | coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants` |
@@ -59,26 +63,36 @@ reference model and vectors (model/, tests/cases/), the full RTL of both
 levels (rtl/), the self-checking bench (tb/), both levels placed at 943 ps
 from committed files, the tile routed to GDS with its views (LEF, and
 Liberty for SS, TT and FF, each from a session of its own) and a passing full
-sign-off, the project's own checks (checks/), and the CI below.
+sign-off, the project's own checks (checks/), the CI below, and
+`make signoff`, which rebuilds both levels from a clean checkout and runs
+every sign-off and check (see Full build).
 
 RTL freeze: the RTL is frozen at commit `cd77d1f`. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Open (each with its row in signoff/pending):
-- The top's sign-off, on the ECO's database (run `top-eco-3`): setup
-  -9.2 ps at func/SS on 7 endpoints, worst the input `s_axis_tdata[14]` to
-  `u_packer/head_data_q[14]`; clock-pin slew of 104.8 ps at TT on 27 pins of
-  ungated leaves; 27 pins over the slew limit at SS (worst 559.8 ps) and one
-  over capacitance, most behind buffers that the ECO inserted; and record,
-  since runs/signoff.csv has no row for the top yet. Hold passes, and so do
-  26 entries, drc and lvs among them. The causes found: the ECO judges the nets of its
-  own new cells without parasitics (EST-0027), and the flow's SDC keeps the
-  port-budget reference pin chosen after the clock tree, 7.1 ps earlier than
-  the one sign-off chooses (runs/2026-12-25-top-eco3.rst).
-- Own checks on the top after the ECO: flat timing misses slow setup by
-  13.9 ps on the same input path. Skew (99.9 ps), net geometry, SLVT share,
-  IR drop and the top's scan chains pass.
-- `make signoff` has not run end to end (see Full build).
+Open (each with its row in signoff/pending; figures from run
+`make-signoff-b8c905b`, runs/2026-12-25-make-signoff.rst):
+- The top's sign-off on the ECO's database: setup -57.8 ps at func/SS on 3
+  endpoints, worst the input `s_axis_tdata[21]` to
+  `u_packer/head_data_q[21]`, whose path carries 11 hold cells; hold in
+  shift mode at SS -10.6 ps on `rst_n` to `u_core_reset/stage_q[0]/SI`;
+  port skew of `clk` 76.2 ps against 47.2 ps, 53 of 141 port registers
+  over; 11 pins over the slew limit at SS (worst 341.6 ps). Clock-pin slew
+  and capacitance now pass, and so do 25 entries, drc, lvs and routing
+  among them. The cause found: this run's clock tree clocks the packer's
+  port registers up to 113 ps behind the registers' mean (on the routed
+  base, before the ECO), so input hold calls for hold cells on the stream
+  inputs, which cost setup; the ECO also read hold after its clock edits
+  far worse than sign-off does (-81.1 ps against +135.7 ps) and added hold
+  buffers against that view.
+- Own checks on the top after the ECO: clock skew 130.6 ps at SS against
+  100 ps; flat timing misses slow setup by 96.0 ps on the same input path
+  and fast hold by 7.1 ps between `u_feeder/u_slice3` and `u_tile3`. Net
+  geometry, SLVT share, IR drop and the top's scan chains pass.
+- Not yet found: why this run's tree differs so from that of `top-eco-3`
+  (setup -9.2 ps, port and clock skew within their limits), whose ECO had no
+  clones, placement estimates or second reading of the constraints; the floorplan's new M6
+  blockages are the only input that changed before the tree.
 - The tile's abstract LEF blocks M6 over the whole array in one
   obstruction, so 510 of its 518 reserved M6 tracks do not show open to
   the SoC, as the plan says they should; the tile's own database keeps
@@ -120,30 +134,29 @@ checks while the top is built, the top's checks beside the top's sign-off.
 It needs the machine to itself: the top's detailed router holds 24 GB in
 the routing stage and 29 GB in the ECO, on a machine of 47 GB.
 
-It has not yet run end to end. From a clean clone of `e76536c` (the step
-before the ECO joined it) on 8 threads, started at 21:55:
-- the tile to its views in 39 minutes; its LEF, Liberty, netlist and routed
-  and final databases are identical (MD5) to the incremental build's;
-- the tile's `signoff run`: SIGNOFF PASS, done at 22:51; the tile's checks
-  (hold buffers 5.81%, scan shift through 4 chains) and their bad-input
-  tests passed;
-- the top to its clock tree by 23:11 and through global routing by 23:56;
-  its placed and clock-tree databases are identical (MD5) to the
-  incremental build's, its `5_1_grt.odb` is not;
-- its detailed router was held for 30 minutes while the ECO's router ran,
-  and at 01:07 the kernel's out-of-memory killer ended it (signal 9, 23.7 GB
-  resident), with the ECO's full sign-off, two own checks and a timing
-  probe running beside it. The run stopped there.
+It ran end to end for the first time from a clean clone of `c0a7a32`,
+fast-forwarded to `b8c905b` before the top's placement (the two differ only
+in the ECO's script), with `make signoff NUM_CORES=12` on 12 of 15 cores
+and nothing else heavy beside it (run `make-signoff-b8c905b`,
+runs/2026-12-25-make-signoff.rst). It took 5 h 33 min, with a peak of
+29.5 GB:
+- the tile to its views in 33 minutes, identical (MD5) in LEF, Liberty and
+  netlist to the incremental build's; its `signoff run`: SIGNOFF PASS after
+  14 minutes; its checks and their bad-input tests passed;
+- the top through placement and its clock tree by 04:40, global route by
+  05:17, detailed route (83 minutes) by 06:41, final report and GDS by 06:51;
+- the ECO, its detailed route (about 60 minutes), final report and GDS by
+  08:11;
+- the top's `signoff run` (42 minutes, drc 2,553 s) beside the top's checks,
+  the last of which (scan shift through 56,655 flops, 31 minutes) ended at
+  09:02.
 
-Earlier, a clean clone of `810cae5` reproduced both levels to GDS in
-5 h 17 min beside other runs, with routed and final databases identical to
-the incremental build's (runs/2026-12-24-top-eco.rst). From the times seen
-so far, alone: about 40 minutes for the tile, 40 more for the top to its
-tree, 45 for global routing, about 50 for the routing stage's detailed
-route, 12 for the final report and GDS; then the ECO, not yet timed alone
-(its detailed route took 2 h 23 min with 8 threads on 6 cores beside other
-runs, its final report and GDS 12 minutes); then the top's sign-off (80
-minutes, most of it drc) beside the checks.
+It ended with status 2: the top's sign-off read SIGNOFF FAIL (open: slack,
+clocks, electrical; failed: record, whose pending row had outlived its miss
+and is now removed), and clock skew and flat timing failed. Every other
+step, every bad-input test among them, passed. Each sign-off writes its
+figures to runs/signoff.csv (`--record`); the top's 16 rows come from this
+run.
 
 ## Layout
 
