@@ -68,3 +68,9 @@ macro_mw.fakeram_256x64 = 1.5
 figure = "tile_cycles_at_16_macs"
 value = "bench_tile_cycles * bench_macs_per_tile / 16"
 max = 16384
+
+# Outline at RTL freeze: eight 99.36 um tiles in one row with 8 um channels,
+# the SRAM row and the feeder band below them (884.5 x 215.7 um).
+[[goal]]
+figure = "die_area_um2"
+max = 190810.0
