@@ -1,90 +1,549 @@
 Integration notes
 =================
 
-Mysid-SR is delivered as one hardened block, ``mysid``, which contains eight
-hardened ``mac_tile`` instances and ten SRAM macros. The SoC carries two
-copies; each upscales half of every 1080p60 luma frame.
+Mysid-SR is delivered as one hard block, ``mysid``, in ASAP7 at 943 ps. It
+holds eight ``mac_tile`` instances in a row along its north edge and ten SRAMs
+along its south edge, with the feeder band between them. The SoC carries two
+copies on its register ring, told apart by the ring's ``hops`` field, so no
+strap is needed (Mysid-SR interface, Register ring).
+
+The block is not signed off. The figures below come from run
+``make-signoff-b8c905b`` (the top's ECO database,
+``build/mysid/results/asap7/mysid/eco/6_final.odb``, and its sign-off)
+unless another run is named. Where that run misses a budget that the SoC
+relies on, the section says so, and the open items are collected at the end.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - die
+     - 884.466 x 215.730 (190,806 um2)
+   * - core
+     - 2.160 to 882.306 in x, 2.160 to 213.570 in y
+   * - tile row
+     - x 26.304 to 878.304, y 114.048 to 213.408 (eight 99.36 um tiles at a
+       pitch of 107.52, all R0)
+   * - SRAM row
+     - y 2.160 to 86.160 (the weight SRAM to 44.160)
+
+The block routes its signals on M2 to M7 and its supply on M1 to M9. The
+SoC routes nothing over the block except on the reserved M6 tracks below,
+and it connects the supply on M9. Signal pins are on the south and west
+edges only.
+
+Pins
+----
+
+Signal pins are placed by the flow within the regions of
+``flow/mysid/floorplan.py`` (``flow/mysid/pins.tcl``). The placed positions
+are those of the ECO database and are measured from the die's lower left
+corner to the centre of the pin shape, along x on the south edge and along
+y on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - side
+     - layer
+     - region (um)
+     - placed (um)
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - M5
+     - fixed
+     - 442.188
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 439.188 to 445.188
+     - 445.164
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south
+     - M5
+     - 418.188 to 438.188
+     - 418.188, 418.284
+   * - ``s_axis_tdata``
+     - in
+     - 40
+     - south
+     - M5
+     - 607.584 to 619.584
+     - 607.596 to 615.948
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1 each
+     - south
+     - M5
+     - 607.584 to 619.584
+     - 609.996, 608.940
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - south
+     - M5
+     - 607.584 to 619.584
+     - 608.076
+   * - ``m_axis_tdata``
+     - out
+     - 40
+     - south
+     - M5
+     - 694.144 to 770.784
+     - 694.188 to 698.220
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1 each
+     - south
+     - M5
+     - 694.144 to 770.784
+     - 695.340, 696.588
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - south
+     - M5
+     - 694.144 to 770.784
+     - 696.108
+   * - ``scan_in[k]``, k = 0 to 7
+     - in
+     - 8
+     - south
+     - M5
+     - under tile ``k``
+     - 39.468, 146.988, 254.508, 362.028, 469.548, 577.068, 684.588, 792.108
+   * - ``scan_out[k]``, k = 0 to 7
+     - out
+     - 8
+     - south
+     - M5
+     - under tile ``k``
+     - 26.316, 233.100, 340.620, 448.140, 456.396, 563.916, 671.436, 778.956
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - 1 each
+     - south
+     - M5
+     - 2.160 to 26.304
+     - 26.124, 26.220
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     - M4
+     - 114.048 to 213.570
+     - 117.516
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - west
+     - M4
+     - 114.048 to 213.570
+     - 120.396
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - west
+     - M4
+     - 114.048 to 213.570
+     - 114.156 and 114.060 to 117.420
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - west
+     - M4
+     - 114.048 to 213.570
+     - 120.300 and 114.348 to 120.492
+   * - ``VDD``
+     - inout
+     - 110 straps
+     - top
+     - M9
+     - over the core
+     - x = 8.16 + 8k
+   * - ``VSS``
+     - inout
+     - 110 straps
+     - top
+     - M9
+     - over the core
+     - x = 4.16 + 8k
+
+The M5 pins are 0.024 x 0.084 um and the M4 pins 0.084 x 0.024 um, inside
+the outline. The ``clk`` pin is 0.024 x 0.192 um and is centred on the south
+edge, so 0.096 um of it lies outside the die. The ring data bits interleave
+in and out along the west edge, and their exact order is in the DEF.
+
+Power
+-----
+
+The supply pins are the M9 straps. There are 110 for each rail, vertical,
+1.6 um wide and running the core height (y 2.151 to 213.579 um), 8.0 um apart
+within a rail, with VSS centred at x = 4.16 + 8k um and VDD at
+x = 8.16 + 8k um (k = 0 to 109). Below them lie horizontal M8 straps, also
+1.6 um wide, 10.0 um apart within a rail, VSS at y = 4.16 + 10k um and VDD at
+y = 9.16 + 10k um (k = 0 to 20). The M8 straps are not pins. The grid is set
+in ``flow/mysid/pdn.tcl`` and was read back from the ECO database. The block
+has no supply pin on any other layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power at TT on the workload
+     - 127.3 mW, the eight tiles at 11.32 mW each included
+     - top sign-off
+   * - drop budget, bump to cell
+     - 3% of the supply, 2% in the top's grid and 1% in each tile
+     - locked limits of both levels
+   * - drop, own check, both levels
+     - 1.670% (top 1.059% on VSS at ``u_tile3``, tile 0.614%)
+     - ``make check-ir_drop``
+   * - drop, sign-off
+     - 0.504% on VSS, 0.488% on VDD
+     - top sign-off
+
+The block's 3% counts from the bumps, so the SoC's drop in the package, the
+bumps and anything above M9 is not part of it and must fit in the rest of
+the chip's budget. The own check feeds the top at the bump model described
+under Estimates and charges the plan's first power estimate (245 mW in all),
+about twice the power that sign-off measured. Sign-off instead takes every
+M9 strap as an ideal source. Only the own check models the bumps, so the
+top's 2% is shown only for a bump map at least as dense as the model.
+
+Reserved M6 tracks
+------------------
+
+Every third M6 track of each tile is kept free for the SoC's display buses.
+The rule is counted as the tile's flow counts it, as tracks 0, 3, 6 and so
+on of the tile's own M6 grid from the tile's lower edge (its upper edge if a
+tile were mirrored). ASAP7's M6 grid starts 0.016 um above the origin with a
+pitch of 0.064 um, so with the tiles at y 114.048 um the reserved tracks are
+the 518 at y = 114.064 + 0.192k um (k = 0 to 517), each 0.032 um wide.
+Both levels block them. The tile blocks them across its own die
+(``flow/mac_tile/m6_grid.tcl``), and the top along the whole tile row,
+channels included, from x 26.304 to 878.304 um
+(``flow/mysid/reserved_tracks.tcl``, called from ``flow/mysid/keepouts.tcl``).
+The top's M6 supply straps stay out of the tile row altogether.
+
+The check is ``make check-net_geometry`` (``checks/net_geometry``). It reads
+the routed databases of the tile and the top, not a LEF. It takes the tile's
+M6 track pattern, marks every third track from the lower edge, and fails on
+any wire, via, supply shape or pin on one of them, in the tile and over each
+tile in the top. On the ECO database it passed, with no shape on any of the
+518 tracks over the eight tiles (67,099 M6 shapes).
+
+What the SoC sees is the LEF, and no check reads a LEF yet. A track shows
+open in a LEF when no M6 OBS or PIN rectangle overlaps its centre line
+widened by 0.016 um on either side, over the tile row. Counted that way, the
+tile's LEF of this run (identical to that of the incremental build) shows 8
+of the 518 open, because ``write_abstract_lef`` merged the tile's M6 shapes
+into obstructions that cover the other 510. The block's own LEF must be counted
+the same way when ``make views`` writes it. Until it shows all 518 open, the
+SoC cannot route on these tracks from the abstract.
+
+Beyond the tile row the tracks are not reserved. We read the M6 shapes of
+the ECO database on the same tracks in the 24 um west margin and the 4 um
+east margin. The top's M6 supply straps lie on 62 tracks in both margins and
+the ``ring_clk`` wire on one more in the west margin, so 455 of the 518 run
+free from the west edge to the east edge. A bus that enters at the block's
+edge on M6 can use only those 455.
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` are asynchronous to each other, and the block needs
+no phase relation between them. Every crossing passes a synchronizer inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - uncertainty, setup and hold
+     - mean register arrival, SS / TT / FF
+   * - ``clk``
+     - south, M5
+     - 943 ps (func), 10 ns (shift)
+     - 28.3 ps and 8 ps (func), 300 ps and 8 ps (shift)
+     - 550.1 / 411.5 / 333.6 ps
+   * - ``ring_clk``
+     - west, M4
+     - 10 ns
+     - 300 ps and 8 ps
+     - 160.5 / 117.5 / 94.1 ps
+
+The constraints set no source latency, so both clocks are ideal at the
+pins. On-chip variation is 5% early and late on cells and nets, and 10% on
+the SRAMs' arcs. The register arrivals are the mean clock latency from the
+pin to the top's registers, as sign-off measured them at each corner.
+
+Every port budget counts from that mean arrival, not from the clock pin. The
+SoC must therefore clock its own port registers at the block's mean register
+arrival, which means that the block's ``clk`` pin must see the edge earlier
+than the SoC's registers on the stream ports do, by the arrival in the table
+at each corner (550.1 ps at SS). The budgets also assume that the block's
+own port registers sit within 5% of the period (47.2 ps) of the mean. That
+is not met yet, with 76.2 ps at SS and 53 of the 141 port registers over
+(worst ``u_packer/head_data_q[27]``). The SoC's jitter on each clock must
+fit in the uncertainty above.
+
+Resets
+------
+
+Both resets are active low and can be asserted and released
+asynchronously. Each is sampled by three flops of its own domain, so the
+SoC's reset controller needs no synchronizer for them. Both clocks must run
+while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - timing at the pin
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 6 ``ring_clk`` cycles
+     - in func, one ``clk`` period from the pin to its synchronizer, no hold
+       check
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - as the ring ports, 4 ns and 0 against ``ring_clk`` in both modes
+   * - both together
+     - the longer of the two
+     -
+
+The lengths and their reasons are in the Mysid-SR specification (Clocks,
+resets and modes). In ``test_mode`` the synchronizers are bypassed and the
+pins drive the resets directly.
+
+Port budgets
+------------
+
+The budgets are those of ``constraints/mysid.sdc``. A maximum input delay
+is the time after the edge (at the mean register arrival) by which the SoC's
+data must be at the pin, and a minimum of 0 means it must not change before
+that edge. A maximum output delay is the part of the cycle that the SoC's
+path from the pin to its register takes, setup included, and a minimum of 0
+means that path must meet its register's hold by itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - dir
+     - max, min
+     - clock
+   * - func
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 425 ps, 0
+     - ``clk``
+   * - func
+     - ``s_axis_tready``
+     - out
+     - 425 ps, 0
+     - ``clk``
+   * - func
+     - ``m_axis_tready``
+     - in
+     - 470 ps, 0
+     - ``clk``
+   * - func
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 470 ps, 0
+     - ``clk``
+   * - func
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``
+     - in
+     - 4 ns, 0
+     - ``ring_clk``
+   * - func
+     - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 4 ns, 0
+     - ``ring_clk``
+   * - func
+     - ``scan_in[0..7]``, ``scan_en``
+     - in
+     - 377.2 ps, 0
+     - ``clk``
+   * - func
+     - ``scan_out[0..7]``
+     - out
+     - 377.2 ps, 0
+     - ``clk``
+   * - func
+     - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - 4 ns, 0
+     - ``ring_clk``
+   * - shift
+     - the stream ports, ``scan_en``, ``test_mode``, ``scan_in[0..7]``,
+       ``scan_out[0..7]``
+     - in, out
+     - 4 ns, 0
+     - ``clk``
+   * - shift
+     - the ring ports, ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - 4 ns, 0
+     - ``ring_clk``
+
+In func ``rst_n`` is bounded as in Resets. In the constraints of run
+``make-signoff-b8c905b`` it counts among the core ports in shift, with 4 ns
+and 0 and a hold check. In both modes every input is taken as driven by a
+``BUFx2_ASAP7_75t_L`` and every output as loaded with 10 fF, so the SoC's
+drivers must be at least that strong and its loads no larger. In func
+``scan_en`` and ``test_mode`` are held at 0, and in shift both are held at 1.
+
+Run ``make-signoff-b8c905b`` does not meet the func budgets yet. Setup at SS
+misses by 57.8 ps on ``s_axis_tdata[21]`` to ``u_packer/head_data_q[21]``
+(3 endpoints, TNS -126.0 ps), so the input stream needs its data earlier
+than the 425 ps above until that is closed. Hold in shift at SS misses by
+10.6 ps on ``rst_n`` to ``u_core_reset/stage_q[0]/SI``.
+
+Test
+----
+
+Scan is full, with nine chains. Chain ``k`` (0 to 7) runs from
+``scan_in[k]`` through the four chains of tile ``k`` and then through a share
+of the top's ``clk`` flops to ``scan_out[k]``. Chain 8 holds the ring node's
+flops on ``ring_clk``. The reset synchronizer flops are kept off the chains.
+In shift both clocks run at 10 ns, and the shift check holds both resets
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - inverts
+   * - 0, 1, 2, 4, 5, 6
+     - ``clk``
+     - 6,967 each (5,884 in the tile, 1,083 in the top)
+     - yes
+   * - 3, 7
+     - ``clk``
+     - 6,968 each (5,884 in the tile, 1,084 in the top)
+     - no
+   * - 8
+     - ``ring_clk``
+     - 917
+     - yes
+
+The scan flops have only an inverting output, so every link inverts. Each
+tile chain holds 1,471 flops and so inverts, and four of them in a row do
+not. A chain therefore inverts when its share of top flops is odd. The
+stitch (``flow/mysid/scan_stitch.tcl``) writes every chain's order and each
+flop's inversion to ``build/mysid/results/asap7/mysid/base/scan_chains.txt``,
+and this run's file lists 56,655 flops on the nine chains.
+``make check-scan-top`` shifted all nine without a mismatch on the placed
+top of the same run (``3_place.odb``). The ECO database, with its hold
+buffers and clock clones, has not been shifted.
 
 Hand-off views
 --------------
+
+``make views`` will write the views below into ``build/views/``. The target
+is not in the repository yet, so none of the figures in these notes comes
+from it.
+Each figure that the views carry will be named with the run that makes
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``mysid``
-     - ``mac_tile``
+     - content
+     - what exists today
    * - GDS
-     - ``build/mysid/final/mysid.gds``
-     - ``build/mac_tile/final/mac_tile.gds``
-   * - netlist
-     - ``build/mysid/final/mysid.v``
-     - ``build/mac_tile/final/mac_tile.v``
-   * - SPEF
-     - ``build/mysid/final/mysid.spef``
-     - ``build/mac_tile/final/mac_tile.spef``
-   * - SDC
-     - ``constraints/mysid_func.sdc``, ``constraints/mysid_shift.sdc``
-     - ``constraints/mac_tile_func.sdc``, ``constraints/mac_tile_shift.sdc``
+     - the block's layout with the tile's merged in (the SRAMs have no
+       layout)
+     - ``build/mysid/results/asap7/mysid/eco/6_final.gds``
    * - LEF
-     - ``build/mysid/final/mysid.lef``
-     - ``build/mac_tile/final/mac_tile.lef``
-   * - Liberty
-     - ``build/mysid/final/mysid_{ss,tt,ff}.lib``
-     - ``build/mac_tile/final/mac_tile_{ss,tt,ff}.lib``
+     - the block's abstract, pins on M4, M5 and M9, the 518 reserved M6
+       tracks open
+     - the tile's only (``build/mac_tile/final/mac_tile.lef``), with 8 of
+       the 518 tracks open
+   * - Liberty SS, TT, FF
+     - the block's timing model at each corner
+     - the tile's only (``mac_tile_ss.lib``, ``mac_tile_tt.lib`` and
+       ``mac_tile_ff.lib`` in ``build/mac_tile/final/``)
+   * - netlists
+     - the block's, with the tiles as ``mac_tile`` instances, and the tile's
+     - ``6_final.v`` beside the top's GDS, ``build/mac_tile/final/mac_tile.v``
+   * - SPEF SS, TT, FF
+     - parasitics of the block and of the tile at each corner
+     - one SPEF a level from the flow's extraction (``6_final.spef`` beside
+       the top's GDS, ``build/mac_tile/final/mac_tile.spef``)
+   * - SDC, func and shift
+     - the two modes, written out from a timing session
+     - ``constraints/mysid_func.sdc`` and ``constraints/mysid_shift.sdc``
+   * - manifest
+     - every file with its checksum, and the commit and run that made it
+     - none
 
-``make tile-abstract`` writes the tile's views once the tile has been routed;
-the top's views and a single command for all of them do not exist yet.
-Nothing under ``build/`` is committed.
+ASAP7 has a single set of extraction rules, so the three SPEF views carry
+the same RC (sign-off read 155.9 pF of wire capacitance at every corner).
+The committed mode files source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival`` and find the crossing registers by searching the
+netlist, so they read only in OpenROAD or OpenSTA with that file present.
+The SDC views must therefore be written out with the reference pins and
+register lists resolved to names.
 
-Clocks and resets
------------------
+Estimates
+---------
 
-``clk`` (943 ps) enters at the middle of the south edge and ``ring_clk``
-(10 ns) on the west edge. The two are asynchronous, and the block needs no
-fixed phase between them. ``rst_n`` and ``ring_rst_n`` may be driven
-asynchronously, each for at least its minimum length in :doc:`spec`; both
-are synchronized inside, so an SoC reset controller needs no synchronizer of
-its own for them. The core reset alone leaves the ring usable, and the ring
-reset alone leaves the streams running.
+- SRAMs. ``fakeram_256x128`` (nine) and ``fakeram_256x64`` (one) are
+  abstracts, with a LEF of 16.72 x 84.00 um (16.72 x 42.00 um for the
+  weight SRAM), no layout, and a Liberty with a single typical view (0.7 V, 25 C)
+  that is used at every corner with 10% derate each way. Sign-off adds the
+  planned 1.5 mW to each one's Liberty power. The SoC's own SRAM views
+  replace them, and timing, power and drop must then be read again.
+- Bumps. The top's drop rests on the bump model of
+  ``flow/mysid/power_sources.py``, which puts 16 um pads on a 50 um grid for
+  each rail (VDD at x = 25 + 50i um, VSS at x = 50 + 50i um, rows at
+  y = 25 + 50j um). Each pad becomes three points (its centre and 8 um
+  either side) on every M9 strap of its rail within 8 um. On this die that
+  is 72 VDD and 68 VSS pads, 432 and 408 points. The SoC's bump map replaces
+  the model.
+- Power in the drop check. The own check charges the plan's 25 mW a tile,
+  30 mW for the top's cells and 1.5 mW an SRAM, not the measured power.
 
-Register ring
--------------
+Open items
+----------
 
-The two engines sit on the SoC's register ring one after the other. A
-request for the first engine carries ``hops`` = 0 and one for the second
-``hops`` = 1, so no strap tells them apart. Replies travel on to the ring's
-master unchanged. The ring ports are registered, with 4 ns of budget each way
-for the SoC's wiring.
+The top's sign-off on the ECO database reads SIGNOFF FAIL in run
+``make-signoff-b8c905b``, with slack, clocks and electrical open. What is
+open and touches integration:
 
-Streams
--------
-
-The input stream on the south edge (west of centre) takes 32x32 tiles with a
-four-pixel halo; the output stream (east of centre) returns 64x64 tiles in the
-same order. Each stream has 425 ps (input) and 470 ps (output) of the cycle
-outside the block, for both the data and the ready. One tile every 16,384
-cycles is sustained when both neighbours keep at least the tile rate
-(:doc:`interface`, "Pacing").
-
-Power and routing
------------------
-
-The block's supply is on an M8 and M9 mesh over the whole die. Its IR-drop
-share is 2% at the top and 1% inside each tile, with the SoC's bumps taken as
-points on the M9 straps under 16 um pads every 50 um on each rail. Signals of
-the block use M1 to M7.
-
-Every third M6 track over the tile row is left free for the SoC's
-display-pipe buses. Neither the tiles nor the top place wires on those tracks,
-and the block's LEF shows them open.
-
-Test
-----
-
-``scan_en`` and ``test_mode`` are both 0 in function. In shift mode both are
-1 and both clocks run at 100 MHz. The block has nine chains: chain ``k`` (0
-to 7) runs through tile ``k``'s four chains and a share of the top's flops,
-and chain 8 holds the ring node's flops. ASAP7 scan flops have only an
-inverting output, so a chain may invert. The tile flow writes each chain's
-order to ``scan_chains.txt`` beside its placed database.
+- setup at func/SS, -57.8 ps on the input stream, and hold in shift at SS,
+  -10.6 ps on ``rst_n`` (Port budgets)
+- port skew of ``clk``, 76.2 ps against 47.2 ps (Clocks)
+- 11 pins over the 320 ps slew limit at SS, worst 341.6 ps on ``u_collector``
+- clock skew across tiles and top, 130.6 ps at SS against 100 ps, and flat
+  timing, -96.0 ps of setup on the same input path and -7.1 ps of hold
+  between ``u_feeder/u_slice3`` and ``u_tile3`` (own checks)
+- the tile's LEF, which shows 510 of the 518 reserved M6 tracks blocked
+  (Reserved M6 tracks)
+- the views, which are not written yet (Hand-off views)

@@ -630,8 +630,10 @@ Tile
 
 The tile is square, at 58% starting utilization, and routes on M1 to M6. Its
 side follows from the synthesized cell area: ``side = sqrt(area / 0.58)``.
-About 5,000 flops and an average cell of about 0.1 um2 give roughly 73 um;
-the figure in use is the one in ``runs/``. Every third M6 track over the tile
+The plan's 21,000 cells (about 5,000 flops and an average cell of about
+0.1 um2) gave roughly 73 um. The synthesized 5,480 um2 (Cells and
+thresholds) give a core of 97.20 um and a die of 99.36 um, the outline
+locked at RTL freeze. Every third M6 track over the tile
 is kept free for the SoC's display buses: the tile's flow blocks those tracks
 for its own wiring and its LEF shows them open. The grid is M1 and M2 rails,
 M5 straps and M6 straps on the other tracks, and the M6 straps are the
@@ -707,10 +709,197 @@ each SRAM clock is gated by its chip enable.
 Cells and thresholds
 ~~~~~~~~~~~~~~~~~~~~
 
-The plan's estimate is 21,000 cells a tile and 16,000 of the top's own.
+The plan estimated 21,000 cells a tile and 16,000 of the top's own. The
+locked sizes are twice that, 42,000 and 32,000 cells, and sign-off allows
+synthesis 1.5 times the locked size (63,000 and 48,000). Both levels
+synthesize far above the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - locked
+     - synthesized
+     - run
+   * - ``mac_tile``
+     - 21,000
+     - 42,000
+     - 42,745 cells, 5,480 um2 (47,212 at ``MAC_LANES`` = 3)
+     - ``tile-synth-1``, ``tile-lanes3``, ``make-signoff-b8c905b``
+   * - ``mysid``, own cells
+     - 16,000
+     - 32,000
+     - 44,615 cells, 6,025 um2
+     - ``make-signoff-b8c905b``
+
+The top's synthesis statistics count 44,633 cells, because they include the
+eight tiles and ten SRAMs as cells. The 44,615 standard cells are the figure
+that sign-off records, 3,385 cells below the top's ceiling of 48,000.
+
+Both levels are synthesized with their units kept as modules, so the
+statistics give each unit's own count. The tables below are from the
+synthesis of run ``make-signoff-b8c905b`` (RTL of ``cd77d1f``), whose tile
+total is that of ``tile-synth-1``. Cells include flops, and area is cell
+area before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile unit
+     - instance
+     - cells
+     - flops
+     - area (um2)
+   * - accumulators
+     - ``u_accumulators``
+     - 17,195
+     - 969
+     - 1,997.1
+   * - lanes (two)
+     - ``g_lane[0..1].u_lane``
+     - 9,322
+     - 894
+     - 1,170.2
+   * - drain
+     - ``u_drain``
+     - 7,251
+     - 1,374
+     - 984.7
+   * - activation window, with its 28 clock gates
+     - ``u_window``
+     - 6,074
+     - 1,792
+     - 917.3
+   * - weight queue and operand select
+     - ``u_weight_queue``
+     - 1,598
+     - 294
+     - 204.4
+   * - per-layer registers
+     - ``u_layer_registers``
+     - 571
+     - 273
+     - 95.3
+   * - weight, feed and halo edge registers
+     - ``mac_tile``
+     - 734
+     - 288
+     - 110.7
+   * - total
+     -
+     - 42,745
+     - 5,884
+     - 5,479.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - instance
+     - cells
+     - flops
+     - area (um2)
+   * - output stage (scaler 4,941 cells, edge 1,435, blend 1,075)
+     - ``u_output``
+     - 12,041
+     - 1,906
+     - 1,575.9
+   * - collector, with its eight slices (1,537 cells)
+     - ``u_collector``
+     - 11,009
+     - 3,349
+     - 1,695.1
+   * - core settings
+     - ``u_settings``
+     - 6,502
+     - 1,562
+     - 867.3
+   * - feeder, with its eight slices (2,334 cells)
+     - ``u_feeder``
+     - 5,178
+     - 1,229
+     - 678.0
+   * - ring node
+     - ``u_ring``
+     - 4,573
+     - 917
+     - 598.5
+   * - input packer
+     - ``u_packer``
+     - 1,424
+     - 328
+     - 196.4
+   * - feature-map SRAM ports
+     - ``u_map_ports``
+     - 1,399
+     - 6
+     - 133.9
+   * - row engine
+     - ``u_engine``
+     - 1,186
+     - 284
+     - 158.8
+   * - input buffer arbiter
+     - ``u_inbuf_arb``
+     - 911
+     - 2
+     - 84.1
+   * - residual arbiter
+     - ``u_resbuf_arb``
+     - 277
+     - 0
+     - 20.6
+   * - SRAM wrappers (ten), their clock gates included
+     - ``u_sram_*``
+     - 30
+     - 0
+     - 4.7
+   * - reset synchronizers
+     - ``u_core_reset``, ``u_ring_reset``
+     - 20
+     - 6
+     - 2.9
+   * - reset pipeline and tile count
+     - ``mysid``
+     - 65
+     - 19
+     - 9.0
+   * - total
+     -
+     - 44,615
+     - 9,608
+     - 6,025.1
+
 Hold buffers must stay under 8% of the tile's cell area and SLVT cells under
 35% of the cells. LVT is the first threshold (flops and clock buffers), and
 SLVT is allowed where timing needs it.
+
+Known area cost: the accumulator adders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulate stage is 40% of the tile's cells. Each of its 40 accumulators
+has its own 24-bit adder, and the stage's logic beside its 969 flops comes
+to (17,195 - 969) / 40 = 406 cells an accumulator. In any cycle at most
+``MAC_LANES`` x 8 = 16 accumulators take a sum, because each lane adds into
+the accumulators of one pixel, one channel of them in layers 2 to 4 and all
+eight in layer-1 mode. One adder a lane and channel, fed through a five-way
+pixel select from the accumulator of its lane's pixel, with a two-way lane
+select in front of each accumulator, would serve the same schedule.
+
+To size the difference we synthesized the stage alone with the tile's
+synthesis settings. As written it gives 17,195 cells and 1,997.1 um2, the
+same as in the tile. A variant with the 16 shared adders (not committed)
+gives 8,467 cells and 1,078.0 um2 with the same 969 flops, and it matched
+the present stage on every output over 200,000 random cycles in which the
+lanes held different pixels. Its longest path before placement grows from
+397 ps to 507 ps of the 943 ps period. The estimate is therefore 8,728 cells
+(20% of the tile) and 919 um2 (17% of the tile's synthesized area) in each
+tile, 69,824 cells over the eight. At 58% utilization the tile's core would
+shrink from 97.20 um to about 88.7 um.
+
+The RTL is frozen and the outlines are locked, so this is not changed
+before release 1.0.
 
 RTL freeze
 ----------

@@ -37,7 +37,7 @@ is in runs/2026-12-25-top-eco3.rst.
 | tile period at 16 MACs | at most 16,384 cycles | 16,384 with both streams at the tile rate | bench `workload` |
 | MACs per tile | 16 to 24 | 16 (`MAC_LANES` = 2) | bench `workload` |
 | tile cells | 21,000 planned, locked 42,000 | 42,745 after synthesis (47,212 at three lanes), 46,548 placed | runs `tile-synth-1`, `tile-route-1` |
-| top cells | 32,000 planned | 44,633 after synthesis, 45,145 placed | run `top-place-4` |
+| top cells | 16,000 planned, locked 32,000 | 44,633 after synthesis, 45,145 placed | run `top-place-4` |
 | tile outline | square, 58% start | 99.36 um, 68.3% routed | run `tile-route-1` |
 | top outline | from the tile | 884.5 x 215.7 um | run `top-place-4` |
 | SLVT share | at most 35% | tile 18.9% routed; top 10.74% after the ECO | `make check-slvt_share` |
