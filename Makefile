@@ -1,5 +1,9 @@
 FLOW_HOME  ?= /opt/orfs/flow
-NUM_CORES  ?= 8
+# The flow's thread count is an input of placement, the tree and routing, so it is pinned
+# here for every stage of both levels, whatever the machine has. How many make steps run
+# side by side is SIGNOFF_JOBS, and the sign-off command's own threads SIGNOFF_THREADS.
+FLOW_THREADS := 8
+SIGNOFF_THREADS ?= 8
 PYTHON_EXE ?= python3
 OPENROAD   ?= openroad
 YOSYS      ?= yosys
@@ -34,14 +38,14 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 TILE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(abspath $(TILE_WORK)) \
-            TILE_RTL_DIR=$(abspath $(TILE_RTL_DIR)) NUM_CORES=$(NUM_CORES) \
+            TILE_RTL_DIR=$(abspath $(TILE_RTL_DIR)) NUM_CORES=$(FLOW_THREADS) \
             DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 TILE_RTL := $(shell $(MAKE) -s --no-print-directory -f $(TILE_CONFIG) -f flow/common/print_var.mk \
               TILE_RTL_DIR=$(abspath $(TILE_RTL_DIR)) print-VERILOG_FILES)
 # Thread counts change placement and routing, not synthesis.
 TILE_SYNTH_COMMON = --config $(TILE_CONFIG) --values $(TOOL_VERSIONS) 'DONT_USE=$(TILE_DONT_USE)'
-TILE_COMMON = $(TILE_SYNTH_COMMON) NUM_CORES=$(NUM_CORES)
+TILE_COMMON = $(TILE_SYNTH_COMMON) NUM_CORES=$(FLOW_THREADS)
 
 tile: tile-abstract tile-check
 
@@ -181,12 +185,12 @@ TILE_VIEWS  ?= $(TILE_WORK)/final
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
-           MAC_TILE_VIEWS=$(abspath $(TILE_VIEWS)) NUM_CORES=$(NUM_CORES)
+           MAC_TILE_VIEWS=$(abspath $(TILE_VIEWS)) NUM_CORES=$(FLOW_THREADS)
 
 TOP_RTL      = $(sort $(wildcard rtl/*.sv))
 TOP_VIEWS    = $(TILE_VIEWS)/mac_tile.lef $(TILE_VIEWS)/mac_tile_ss.lib $(TILE_VIEWS)/mac_tile_ff.lib
 TOP_SYNTH_COMMON = --config $(TOP_CONFIG) --values $(TOOL_VERSIONS)
-TOP_COMMON       = $(TOP_SYNTH_COMMON) NUM_CORES=$(NUM_CORES)
+TOP_COMMON       = $(TOP_SYNTH_COMMON) NUM_CORES=$(FLOW_THREADS)
 TOP_FLOORPLAN_FILES = flow/mysid/floorplan.py flow/mysid/macros.tcl flow/mysid/keepouts.tcl \
                       flow/mysid/tapcell.tcl flow/mysid/pins.tcl flow/mysid/pdn.tcl flow/mysid/post_pdn.tcl \
                       flow/mac_tile/scan_replace.tcl
@@ -416,10 +420,10 @@ signoff:
 signoff-steps: signoff-tile signoff-top $(TILE_CHECKS) $(TOP_CHECKS)
 
 signoff-tile: tile-abstract
-	signoff run signoff/mac_tile.toml -j $(NUM_CORES) --record --out build/signoff/mac_tile
+	signoff run signoff/mac_tile.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/mac_tile
 
 signoff-top: tile-abstract $(TOP_FINAL_TARGET)
-	signoff run signoff/mysid.toml -j $(NUM_CORES) --record --out build/signoff/mysid
+	signoff run signoff/mysid.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/mysid
 
 # Only under make signoff do the checks wait for their databases; run alone,
 # each reads what is built.
@@ -458,12 +462,12 @@ ci-proof:
 	bash tb/proof/run_accumulator_enable.sh $(CI_WORK)/proof_accumulator_enable
 
 ci-tile:
-	$(MAKE) --no-print-directory tile-check test-floorplan-check TILE_WORK=$(CI_TILE) NUM_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory tile-check test-floorplan-check TILE_WORK=$(CI_TILE)
 	signoff run signoff/mac_tile.toml --early $(CI_PLACED) --out $(CI_WORK)/early_mac_tile
 
 # The top is not placed in CI, so its early run reads the synthesized netlist.
 ci-top:
-	$(MAKE) --no-print-directory top-netlist TOP_WORK=$(CI_TOP) NUM_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory top-netlist TOP_WORK=$(CI_TOP)
 	signoff run signoff/mysid.toml --early $(CI_TOP)/results/asap7/mysid/base/1_2_yosys.v \
 	  --out $(CI_WORK)/early_mysid
 
