@@ -371,11 +371,12 @@ test-check-hold_buffers:
 	  --work $(CHECK_WORK)/hold_buffers
 
 check-net_geometry:
-	$(CHECK_PY) checks/net_geometry/check.py --tile-odb $(TILE_RESULTS)/6_final.odb --top-odb $(TOP_FINAL)/6_final.odb
+	$(CHECK_PY) checks/net_geometry/check.py --tile-odb $(TILE_RESULTS)/6_final.odb \
+	  --tile-lef $(TILE_VIEWS)/mac_tile.lef --top-odb $(TOP_FINAL)/6_final.odb
 
 test-check-net_geometry:
 	$(CHECK_PY) checks/net_geometry/bad_input.py --tile-odb $(TILE_RESULTS)/6_final.odb \
-	  --top-odb $(TOP_FINAL)/6_final.odb --work $(CHECK_WORK)/net_geometry
+	  --tile-lef $(TILE_VIEWS)/mac_tile.lef --top-odb $(TOP_FINAL)/6_final.odb --work $(CHECK_WORK)/net_geometry
 
 check-clock_skew:
 	$(CHECK_PY) checks/clock_skew/check.py $(CHECK_SKEW)

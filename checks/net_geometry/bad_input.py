@@ -10,8 +10,8 @@ import odb
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check.py")
 
 
-def run_check(tile, top):
-    command = ["openroad", "-python", "-no_splash", "-threads", "2", "-exit", CHECK, "--tile-odb", tile]
+def run_check(tile, lef, top):
+    command = ["openroad", "-python", "-no_splash", "-threads", "2", "-exit", CHECK, "--tile-odb", tile, "--tile-lef", lef]
     command += ["--top-odb", top] if top else ["--tile-only"]
     result = subprocess.run(command, capture_output=True, text=True)
     output = result.stdout + result.stderr
@@ -96,11 +96,67 @@ def detour(db, block, tile_block):
     raise SystemExit("MISS no routed net leaves the east side of the second tile")
 
 
+def caught(title, failing_title, problems, result):
+    code, found, output = result
+    failures = [line for line in output.splitlines() if line.startswith("FAIL") and failing_title in line]
+    good = code != 0 and found is not None and found > problems and failures
+    print(f"{'ok  ' if good else 'MISS'} {title}: check exited {code}, {found} problems")
+    for line in [line for line in output.splitlines() if line.startswith(("FAIL", "     "))][:4]:
+        print(f"       {line}")
+    return bool(good)
+
+
+def microns(value):
+    return f"{value / 1000:.3f}"
+
+
+def lef_m6_rects(lines):
+    # (line index, section, rectangle in database units) of every M6 rectangle
+    found = []
+    section = None
+    layer = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("PIN", "OBS"):
+            section = words[0]
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and layer == "M6" and section is not None:
+            found.append((index, section, tuple(round(float(value) * 1000) for value in words[1:5])))
+    return found
+
+
+def lef_obstruction_on_track(lines, tile_block):
+    m6 = tile_block.getTech().findLayer("M6")
+    die = tile_block.getDieArea()
+    y = reserved_y(tile_block, m6, (die.yMin() + die.yMax()) // 2) - die.yMin()
+    x = die.dx() // 2
+    half = m6.getWidth() // 2
+    rect = (x - 1000, y - half, x + 1000, y + half)
+    start = next(index for index, line in enumerate(lines) if line.split() == ["OBS"])
+    lines[start + 1:start + 1] = ["    LAYER M6 ;\n", f"     RECT  {' '.join(microns(value) for value in rect)} ;\n"]
+    return f"an M6 obstruction 2 um long over the abstract's reserved track at y {microns(y)} um"
+
+
+def lef_obstruction_removed(lines, tile_block):
+    rects = lef_m6_rects(lines)
+    pins = [rect for _, section, rect in rects if section == "PIN"]
+    for index, section, rect in rects:
+        if section == "OBS" and not any(pin[0] < rect[2] and pin[2] > rect[0] and pin[1] < rect[3] and pin[3] > rect[1]
+                                        for pin in pins):
+            del lines[index]
+            return f"the abstract without its M6 obstruction at ({', '.join(microns(value) for value in rect)}) um"
+    raise SystemExit("MISS the abstract has no M6 obstruction apart from its pins")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-odb", required=True)
+    parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--top-odb")
-    parser.add_argument("--work", help="folder for the altered databases")
+    parser.add_argument("--work", help="folder for the altered databases and abstracts")
     args = parser.parse_args()
 
     cases = [("tile", tile_wire_on_reserved_track, "reserved M6 tracks")]
@@ -109,9 +165,12 @@ def main():
                   ("top", shifted_tile, "face on one layer and track"),
                   ("top", detour, "face on one layer and track")]
     else:
-        print("note: no top database given, so only the tile's fault is planted")
+        print("note: no top database given, so faults go only into the tile's database and abstract")
 
-    code, problems, output = run_check(args.tile_odb, args.top_odb)
+    lef_cases = [(lef_obstruction_on_track, "reserved M6 tracks open"),
+                 (lef_obstruction_removed, "under an obstruction or pin")]
+
+    code, problems, output = run_check(args.tile_odb, args.tile_lef, args.top_odb)
     print(f"unchanged input: check exited {code}, {problems} problems")
     if problems is None:
         print(output)
@@ -132,13 +191,15 @@ def main():
             path = os.path.join(folder, f"{change.__name__}.odb")
             odb.write_db(db, path)
             tile, top = (path, args.top_odb) if level == "tile" else (args.tile_odb, path)
-            code, found, output = run_check(tile, top)
-            failures = [line for line in output.splitlines() if line.startswith("FAIL") and failing_title in line]
-            good = code != 0 and found is not None and found > problems and failures
-            print(f"{'ok  ' if good else 'MISS'} {title}: check exited {code}, {found} problems")
-            for line in [line for line in output.splitlines() if line.startswith(("FAIL", "     "))][:4]:
-                print(f"       {line}")
-            missed += not good
+            missed += not caught(title, failing_title, problems, run_check(tile, args.tile_lef, top))
+
+        lines = open(args.tile_lef).readlines()
+        for change, failing_title in lef_cases:
+            altered = list(lines)
+            title = change(altered, tile_block)
+            path = os.path.join(folder, f"{change.__name__}.lef")
+            open(path, "w").writelines(altered)
+            missed += not caught(title, failing_title, problems, run_check(args.tile_odb, path, args.top_odb))
     sys.exit(1 if missed else 0)
 
 

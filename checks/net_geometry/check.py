@@ -94,6 +94,30 @@ def intrusions(shapes, tiles, units):
     return problems
 
 
+def uncovered(rect, covers):
+    # The parts of a rectangle that no cover reaches
+    pieces = [rect]
+    for cover in covers:
+        remaining = []
+        for left, bottom, right, top in pieces:
+            if cover[0] >= right or cover[2] <= left or cover[1] >= top or cover[3] <= bottom:
+                remaining.append((left, bottom, right, top))
+                continue
+            if bottom < cover[1]:
+                remaining.append((left, bottom, right, cover[1]))
+            if top > cover[3]:
+                remaining.append((left, cover[3], right, top))
+            low, high = max(bottom, cover[1]), min(top, cover[3])
+            if left < cover[0]:
+                remaining.append((left, low, cover[0], high))
+            if right > cover[2]:
+                remaining.append((cover[2], low, right, high))
+        pieces = remaining
+        if not pieces:
+            break
+    return pieces
+
+
 def tile_tracks(offsets, half_width, box, flipped, owner):
     centres = sorted(box.yMax() - offset if flipped else box.yMin() + offset for offset in offsets)
     return (owner, box.xMin(), box.xMax(), centres, half_width)
@@ -123,7 +147,7 @@ def report(title, problems):
     return len(problems)
 
 
-def check_tile(path):
+def check_tile(path, lef):
     db, block = load(path)
     units = block.getDbUnitsPerMicron()
     m6 = db.getTech().findLayer("M6")
@@ -133,7 +157,60 @@ def check_tile(path):
     shapes = layer_shapes(block, m6)
     problems = intrusions(shapes, [tracks], units)
     title = f"{block.getName()}: no wire on its {len(offsets)} reserved M6 tracks ({len(shapes)} M6 shapes, {path})"
-    return report(title, problems), offsets
+    failures = report(title, problems)
+    failures += check_abstract(db, block, lef, offsets, shapes)
+    return failures, offsets
+
+
+def check_abstract(db, block, path, offsets, shapes):
+    # The tile's LEF as the SoC reads it: each reserved track open over the
+    # whole tile, and each of the tile's own M6 shapes under an obstruction or pin
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL net_geometry: {path} is missing")
+    library = odb.read_lef(db, path)
+    master = library.findMaster(block.getName()) if library is not None else None
+    if master is None:
+        raise SystemExit(f"FAIL net_geometry: {path} holds no macro {block.getName()}")
+    die = block.getDieArea()
+    if (master.getWidth(), master.getHeight()) != (die.dx(), die.dy()):
+        raise SystemExit(f"FAIL net_geometry: {path} gives {block.getName()} another size than its database")
+    units = block.getDbUnitsPerMicron()
+    m6 = db.getTech().findLayer("M6")
+    half_width = m6.getWidth() // 2
+    obstructions = [rect_of(box) for box in master.getObstructions() if box.getTechLayer() == m6]
+    pins = [rect_of(box) for mterm in master.getMTerms() for mpin in mterm.getMPins()
+            for box in mpin.getGeometry() if box.getTechLayer() == m6]
+    failures = 0
+
+    # RESERVED TRACKS IN THE ABSTRACT
+    # The abstract's origin is the die's lower left corner
+    problems = []
+    for offset in offsets:
+        for kind, rects in (("obstruction", obstructions), ("pin", pins)):
+            blocking = [rect for rect in rects if rect[0] < die.dx() and rect[2] > 0
+                        and rect[1] < offset + half_width and rect[3] > offset - half_width]
+            if blocking:
+                left, bottom, right, top = blocking[0]
+                problems.append(f"track at y {offset / units:.3f} um under the {kind} ({left / units:.3f}, "
+                                f"{bottom / units:.3f}) to ({right / units:.3f}, {top / units:.3f}) um")
+                break
+    failures += report(f"{block.getName()} abstract: {len(offsets) - len(problems)} of its {len(offsets)} reserved M6 tracks "
+                       f"open ({len(obstructions)} M6 obstructions, {path})", problems)
+
+    # TILE SHAPES UNDER THE ABSTRACT
+    covers = sorted(obstructions + pins, key=lambda rect: rect[1])
+    bottoms = [rect[1] for rect in covers]
+    tallest = max((rect[3] - rect[1] for rect in covers), default=0)
+    problems = []
+    for owner, rect in shapes:
+        first = bisect.bisect_left(bottoms, rect[1] - tallest)
+        last = bisect.bisect_left(bottoms, rect[3])
+        if uncovered(rect, [cover for cover in covers[first:last] if cover[3] > rect[1]]):
+            problems.append(f"{owner} at ({rect[0] / units:.3f}, {rect[1] / units:.3f}) to ({rect[2] / units:.3f}, "
+                            f"{rect[3] / units:.3f}) um is under no M6 obstruction or pin of the abstract")
+    failures += report(f"{block.getName()} abstract: each of the tile's {len(shapes)} M6 shapes under an obstruction or pin",
+                       problems)
+    return failures
 
 
 def check_top(path, master_name, offsets):
@@ -219,6 +296,7 @@ def check_top(path, master_name, offsets):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-odb", required=True, help="the tile's routed database")
+    parser.add_argument("--tile-lef", required=True, help="the tile's abstract, written from that database")
     parser.add_argument("--top-odb", help="the top's routed database")
     parser.add_argument("--tile-only", action="store_true", help="judge the tile alone, before the top exists")
     parser.add_argument("--tile-master", default="mac_tile")
@@ -226,7 +304,7 @@ def main():
     if not args.top_odb and not args.tile_only:
         raise SystemExit("FAIL net_geometry: no top database given (--top-odb), and --tile-only not set")
 
-    failures, offsets = check_tile(args.tile_odb)
+    failures, offsets = check_tile(args.tile_odb, args.tile_lef)
     if args.top_odb:
         failures += check_top(args.top_odb, args.tile_master, offsets)
     else:
