@@ -475,3 +475,5 @@ ci-top:
 ci-xcheck:
 	bash tests/xcheck/run.sh
 	bash tests/xcheck/run_bad.sh
+
+include flow/views.mk
