@@ -77,7 +77,7 @@ if {$mode eq "shift"} {
   set ring_budget [expr {0.4 * $ring_period}]
 
   # Core ports
-  set inputs [get_ports {rst_n scan_en test_mode s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
+  set inputs [get_ports {scan_en test_mode s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
   set outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
   set_input_delay {*}$clk_outside -max $clk_budget [concat $inputs $core_scan_in]
   set_input_delay {*}$clk_outside -min 0.0 [concat $inputs $core_scan_in]
@@ -121,15 +121,16 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
   set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports {scan_out[8]}]
   set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
-
-  # Core reset
-  set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
-  # rst_n is asynchronous and feeds only the plain-flop synchronizer in u_core_reset, so it is
-  # bounded to one clk period in place of a port budget.
-  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-  # An asynchronous pin has no hold requirement.
-  set_false_path -hold -from [get_ports rst_n]
 }
+
+# CORE RESET
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+# rst_n is asynchronous in every mode. Its synchronizer in u_core_reset samples it through D,
+# and in shift through SI, which takes the same net, so it is bounded to one clk period in place
+# of a port budget.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# An asynchronous pin has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
 # Levels cross through two-flop synchronizers, and data is held until a synchronized request
