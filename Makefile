@@ -195,7 +195,7 @@ TOP_FLOORPLAN_FILES = flow/mysid/floorplan.py flow/mysid/macros.tcl flow/mysid/k
                       flow/mysid/tapcell.tcl flow/mysid/pins.tcl flow/mysid/pdn.tcl flow/mysid/post_pdn.tcl \
                       flow/mac_tile/scan_replace.tcl
 
-.PHONY: top top-netlist top-synth top-floorplan top-place top-cts top-route top-final top-eco \
+.PHONY: top top-netlist top-synth top-floorplan top-place top-cts top-tree top-route top-final top-eco \
         top-timing top-check clean-top
 top: top-final
 
@@ -255,7 +255,7 @@ top-place: $(TOP_STAMPS)/place.done
 
 $(TOP_STAMPS)/cts.key: $(TOP_STAMPS)/place.done FORCE
 	$(STAGE_KEY) $@ $(TOP_COMMON) --sections "CLOCK TREE" \
-	  --files flow/mysid/pre_cts.tcl flow/mysid/post_cts.tcl constraints/mysid.sdc \
+	  --files flow/mysid/pre_cts.tcl flow/mysid/post_cts.tcl flow/mysid/clock_trunk.tcl constraints/mysid.sdc \
 	  --after $(TOP_STAMPS)/place.done
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key
@@ -264,7 +264,28 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key
 
 top-cts: $(TOP_STAMPS)/cts.done
 
-$(TOP_STAMPS)/route.key: $(TOP_STAMPS)/cts.done FORCE
+# The tree is judged before routing, read flat with the tiles' netlists: port registers within
+# 30 ps of the registers' mean and the spread over tiles and top under 80 ps, at SS and FF.
+# Only a tree that passes is routed.
+TOP_TREE = $(TOP_WORK)/reports/asap7/mysid/base/tree
+
+$(TOP_STAMPS)/tree.key: $(TOP_STAMPS)/cts.done FORCE
+	$(STAGE_KEY) $@ $(TOP_COMMON) --files flow/mysid/tree_export.tcl flow/mysid/tree_report.py \
+	  checks/clock_skew/arrivals.tcl checks/clock_skew/check.py --after $(TOP_STAMPS)/cts.done
+
+$(TOP_STAMPS)/tree.done: $(TOP_STAMPS)/tree.key
+	mkdir -p $(TOP_TREE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/mysid/tree_export.tcl) RUN_LOG_NAME_STEM=4_2_tree \
+	  TREE_ODB=4_cts.odb TREE_SDC=4_cts.sdc TREE_DIR=$(abspath $(TOP_TREE))
+	$(PYTHON_EXE) flow/mysid/tree_report.py --tile-netlist $(TILE_RESULTS)/6_final.v \
+	  --tile-spef $(TILE_RESULTS)/6_final.spef --top-netlist $(TOP_TREE)/tree.v \
+	  --spef-slow $(TOP_TREE)/tree_slow.spef --spef-fast $(TOP_TREE)/tree_fast.spef \
+	  --dump $(TOP_TREE)/arrivals.txt | tee $(TOP_TREE)/report.txt
+	cp $< $@
+
+top-tree: $(TOP_STAMPS)/tree.done
+
+$(TOP_STAMPS)/route.key: $(TOP_STAMPS)/tree.done FORCE
 	$(STAGE_KEY) $@ $(TOP_COMMON) --sections ROUTING --after $(TOP_STAMPS)/cts.done
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key

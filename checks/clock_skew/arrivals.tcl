@@ -65,4 +65,31 @@ foreach pin [all_registers -clock [get_clocks $::env(CLOCK_SKEW_CLOCK)] -clock_p
   puts "REGISTER [get_full_name $pin] [join $times]"
 }
 puts "UNCLOCKED_REGISTERS $unclocked"
+
+# PORT REGISTERS AND TILE CLOCK PINS
+# Only for the tree report, which holds the port registers to the registers' mean.
+if {[info exists ::env(CLOCK_SKEW_PORTS)]} {
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![llength [lmap pattern $::env(CLOCK_SKEW_PORTS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      lappend ports $port
+    }
+  }
+  set inputs [get_ports -quiet [lmap port $ports {expr {[get_property $port direction] eq "input" ? [get_full_name $port] : [continue]}}]]
+  set outputs [get_ports -quiet [lmap port $ports {expr {[get_property $port direction] eq "output" ? [get_full_name $port] : [continue]}}]]
+  set port_cells {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[string first / [get_full_name $start]] >= 0} {
+      lappend port_cells [get_full_name [get_cells -of_objects $start]]
+    }
+  }
+  foreach cell [lsort -unique $port_cells] {
+    puts "PORT_REGISTER $cell"
+  }
+}
 puts "END"

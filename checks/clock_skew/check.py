@@ -23,14 +23,14 @@ def flow_libraries(corner):
     return found[-1], os.path.join(flow, "platforms", "asap7", "lib", "NLDM")
 
 
-def arrivals(label, libraries, args, macros):
+def arrivals(label, libraries, args, macros, extra=None):
     for path in [args.tile_netlist, args.tile_spef, args.top_netlist, args.top_spef, args.top_sdc] + libraries:
         if not os.path.isfile(path):
             raise SystemExit(f"FAIL clock_skew: {path} is missing")
     environment = dict(os.environ, CLOCK_SKEW_LIBS=" ".join(libraries), CLOCK_SKEW_NETLIST=args.top_netlist,
                        CLOCK_SKEW_TILE_NETLIST=args.tile_netlist, CLOCK_SKEW_TILE_SPEF=args.tile_spef,
                        CLOCK_SKEW_DESIGN="mysid", CLOCK_SKEW_SPEF=args.top_spef, CLOCK_SKEW_SDC=args.top_sdc,
-                       CLOCK_SKEW_MACROS=" ".join(macros), CLOCK_SKEW_CLOCK="clk")
+                       CLOCK_SKEW_MACROS=" ".join(macros), CLOCK_SKEW_CLOCK="clk", **(extra or {}))
     result = subprocess.run(["sta", "-no_splash", "-threads", "2", "-exit", os.path.join(HERE, "arrivals.tcl")],
                             capture_output=True, text=True, env=environment, cwd=ROOT)
     lines = result.stdout.splitlines()
@@ -39,6 +39,7 @@ def arrivals(label, libraries, args, macros):
         raise SystemExit(f"FAIL clock_skew: the {label} session did not finish (exit {result.returncode}): "
                          f"{errors[-1] if errors else 'no error line'}")
     registers, pins, problems, tiles = {}, {}, [], None
+    port_registers = set()
     for line in lines:
         words = line.split()
         if not words:
@@ -48,6 +49,8 @@ def arrivals(label, libraries, args, macros):
             registers[words[1]] = (float(words[2]) + float(words[3])) / 2
         elif words[0] == "MACRO" and len(words) == 5:
             pins[words[1]] = (words[2], (float(words[3]) + float(words[4])) / 2)
+        elif words[0] == "PORT_REGISTER" and len(words) == 2:
+            port_registers.add(words[1])
         elif words[0] == "TILES" and len(words) == 2:
             tiles = int(words[1])
         elif words[0] == "UNCLOCKED":
@@ -58,6 +61,8 @@ def arrivals(label, libraries, args, macros):
         raise SystemExit(f"FAIL clock_skew: the {label} session found no clocked register")
     if tiles != args.tiles:
         problems.append(f"{label}: {tiles} instances of mac_tile read, not {args.tiles}")
+    if extra is not None:
+        return registers, pins, problems, port_registers
     return registers, pins, problems
 
 
@@ -120,4 +125,5 @@ def main():
     sys.exit(1 if failed else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -1,20 +1,3 @@
-# FENCES OFF
-# The feeder fences have placed their slices. Hold and repair buffers join no group, and
-# inside an exclusive region the legalizer has no site for them (DPL-0036), so the regions
-# go before timing repair.
-foreach group [[ord::get_db_block] getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [[ord::get_db_block] getRegions] {
-  odb::dbRegion_destroy $region
-}
-
-# TILES ON A TRUNK OF THEIR OWN
-# The tiles' clock pins sit in a row on the bottom edges of the tiles. A balanced trunk of
-# buffers in the feeder band below them (a binary tree over the pins, with repeaters on long
-# edges) gives each tile the same delay from one root. The root hangs on the register tree
-# through a chain of delay buffers, sized by measurement so that the tiles' pins see the clock
-# one tile insertion delay (from the tile's slow Liberty) before the core registers' mean.
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -31,191 +14,203 @@ if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 set tile_insertion [expr {($tile_min + $tile_max) / 2.0}]
 
 # Database names keep their escapes, which get_pins takes as they are.
+# Arrivals are the slow corner's late ones with the SDC's 5% derate taken off, as the tile's
+# Liberty insertion delay is.
 proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
+  return [expr {[get_property [get_pins $name] arrival_max_rise] / 1.05}]
 }
 
-# The core registers are the flops that the clk port reaches through buffers, inverters, delay
-# cells and clock gates; the ring's flops have a clock of their own and stay out of the mean.
-# Taps for the trunk come from the ungated part only (buffers reached through buffers).
-set registers {}
-set taps {}
-set nets [list [list [[$block findBTerm clk] getNet] 1]]
-set seen [dict create]
-while {[llength $nets]} {
-  set next {}
-  foreach entry $nets {
-    lassign $entry net ungated
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} continue
-      set inst [$sink getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(DFF|SDF)} $master]} {
-        if {[[$sink getMTerm] getName] eq "CLK"} {
+# Register clock pins below a clock net, through buffers, inverters, delay cells and clock
+# gates; with macros set, the SRAMs' clock pins too
+proc clock_registers {net {macros 0}} {
+  set registers {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master] && [[$sink getMTerm] getName] eq "CLK"} {
           lappend registers [$inst getName]/CLK
-        }
-        continue
-      }
-      if {[regexp {^(BUF|HB)} $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        if {$ungated && [string match BUF* $master]} {
-          lappend taps [list [$inst getName] $output [$inst getLocation] [pin_arrival [$inst getName]/Y]]
-        }
-        lappend next [list $output $ungated]
-      } elseif {[string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK"} {
-        set output [[$inst findITerm GCLK] getNet]
-        if {$output ne "NULL"} {
-          lappend next [list $output 0]
+        } elseif {$macros && [string match fakeram* $master]} {
+          lappend registers [$inst getName]/[[$sink getMTerm] getName]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
         }
       }
     }
+    set nets $next
   }
-  set nets $next
+  return $registers
 }
-set arrivals [lmap pin $registers {pin_arrival $pin}]
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set target [expr {$mean_arrival - $tile_insertion}]
-utl::info FLW 945 [format "%d core registers at %.1f ps on average, tile insertion %.1f ps, tile pins aim at %.1f ps." \
-  [llength $registers] $mean_arrival $tile_insertion $target]
 
-# The trunk: each tree node sits at the middle of its two children, 10 um below the pins.
-# Edges longer than 110 um get evenly spaced repeaters, the same number on both siblings.
-set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set ::tile_pins {}
+proc mean_arrival {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_arrival $pin}]] / double([llength $pins])}]
+}
+
+# Delay buffers that trunk_delay put in front of pin
+proc chain_length {pin prefix} {
+  set count 0
+  set driver [[$pin getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match ${prefix}_* [[$driver getInst] getName]]} {
+    incr count
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $count
+}
+
+# TAPS IN STEP
+# The local trees differ in depth with their sinks. Early taps get delay buffers in front of
+# them, so that every tap's registers arrive with the latest tap's.
+set stage_delay 17.0
+set tap_pins {}
+# A tap over SRAM clock gates alone is held to its SRAMs' clock pins.
+foreach tap $::mysid_taps {
+  set net [[[lindex $tap 3] findITerm Y] getNet]
+  set pins [clock_registers $net]
+  if {![llength $pins]} {
+    set pins [clock_registers $net 1]
+  }
+  lappend tap_pins $pins
+}
+set target [tcl::mathfunc::max {*}[lmap pins $tap_pins {mean_arrival $pins}]]
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach tap $::mysid_taps pins $tap_pins {
+    lassign $tap x y pin
+    set short [expr {int(round(($target - [mean_arrival $pins]) / $stage_delay))}]
+    set have [chain_length $pin mysid_pad_clk]
+    if {$short == 0 || $have + $short < 0} continue
+    trunk_undelay $pin mysid_pad_clk
+    trunk_delay mysid_pad_clk [$pin getNet] $pin $x $y [expr {$have + $short}]
+    set changed 1
+  }
+  estimate_parasitics -placement
+  if {!$changed} break
+}
+foreach tap $::mysid_taps pins $tap_pins {
+  utl::info FLW 953 [format "Tap %s: %d registers at %.1f ps on average behind %d delay buffers." \
+    [[lindex $tap 3] getName] [llength $pins] [mean_arrival $pins] [chain_length [lindex $tap 2] mysid_pad_clk]]
+}
+
+# LEAVES IN STEP
+# Within a tap the builder's leaves still differ by up to 60 ps, the more where SRAMs break
+# up its H-tree, and the gates' trees differ in depth. Every leaf driver whose registers
+# arrive early gets small delay buffers at its input, up to the 95th percentile of the leaves.
+set registers [clock_registers [[$block findBTerm clk] getNet]]
+set leaves [dict create]
+foreach name $registers {
+  set driver [[[$block findITerm $name] getNet] getFirstOutput]
+  dict lappend leaves [[$driver getInst] getName] $name
+}
+set trim_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set trim_delay 14.0
+for {set round 0} {$round < 2} {incr round} {
+  set means [dict create]
+  dict for {leaf pins} $leaves {
+    dict set means $leaf [mean_arrival $pins]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+  set trimmed 0
+  dict for {leaf mean} $means {
+    set count [expr {int(round(($target - $mean) / $trim_delay))}]
+    if {$count <= 0} continue
+    set inst [$block findInst $leaf]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    lassign [$inst getLocation] x y
+    trunk_delay mysid_trim_clk [$pin getNet] $pin $x $y $count $trim_master
+    incr trimmed $count
+  }
+  estimate_parasitics -placement
+  utl::info FLW 955 [format "%d leaf drivers, %d trim buffers toward %.1f ps." [dict size $leaves] $trimmed $target]
+}
+
+# TILES ON A TRUNK OF THEIR OWN
+# The tiles' clock pins sit in a row on the bottom edges of the tiles. A balanced trunk in the
+# feeder band below them branches off the register spine's feed, so that the tiles' pins see the
+# clock one tile insertion delay (from the tile's slow Liberty) before the core registers' mean.
+# Whichever branch is early gets delay buffers at its root.
+set units [$block getDbUnitsPerMicron]
+set tile_pins {}
 foreach entry $::mysid_off_root {
   lassign $entry inst pin_name
   set pin [$inst findITerm $pin_name]
   lassign [$pin getAvgXY] found x y
-  lappend ::tile_pins [list $x $y $pin [$inst getName]]
+  lappend tile_pins [list $x $y $pin [$inst getName]]
 }
-set ::tile_pins [lsort -real -index 0 $::tile_pins]
-if {[llength $::tile_pins] != 8} {
-  utl::error FLW 946 "Expected 8 tile clock pins, found [llength $::tile_pins]."
-}
-set units [$block getDbUnitsPerMicron]
-set trunk_y [expr {[lindex $::tile_pins 0 1] - 10 * $units}]
-set ::mysid_trunk_count 0
-
-proc trunk_buffer {x y} {
-  set block [ord::get_db_block]
-  set name mysid_tile_clk_[incr ::mysid_trunk_count]
-  set inst [odb::dbInst_create $block $::trunk_master $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return [list $inst $net]
+set tile_pins [lsort -real -index 0 $tile_pins]
+if {[llength $tile_pins] != 8} {
+  utl::error FLW 946 "Expected 8 tile clock pins, found [llength $tile_pins]."
 }
 
-# Drives net from a buffer chain: a repeater every 110 um along the straight line from (x0,y)
-# to (x1,y); returns the net that reaches (x1,y).
-proc trunk_edge {net x0 x1 y} {
-  set length [expr {abs($x1 - $x0) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set repeaters [expr {int(ceil($length / 110.0)) - 1}]
-  for {set k 1} {$k <= $repeaters} {incr k} {
-    set x [expr {$x0 + ($x1 - $x0) * $k / double($repeaters + 1)}]
-    lassign [trunk_buffer $x $y] inst out
-    [$inst findITerm A] connect $net
-    set net $out
-  }
-  return $net
+# A buffer 2 um from each tile's pin keeps the pin's transition sharp, as the tile's Liberty
+# insertion delay assumes; at the end of a 60 um edge the pins saw 124 ps.
+set tile_leaves {}
+foreach entry $tile_pins {
+  lassign $entry x y pin name
+  lassign [trunk_buffer mysid_tile_leaf_clk $x [expr {$y - 2 * $units}]] inst net
+  $pin connect $net
+  lappend tile_leaves [list $x [expr {$y - 2 * $units}] [$inst findITerm A]]
 }
-
-# A node drives a group of pins: one pin is connected directly, else a buffer at the middle
-# of the two halves' nodes drives both edges.
-proc trunk_node {pins y} {
-  if {[llength $pins] == 1} {
-    return [list [lindex $pins 0 0] "" [lindex $pins 0 2]]
-  }
-  set half [expr {[llength $pins] / 2}]
-  set left [lrange $pins 0 [expr {$half - 1}]]
-  set right [lrange $pins $half end]
-  set xl [expr {([lindex $left 0 0] + [lindex $left end 0]) / 2.0}]
-  set xr [expr {([lindex $right 0 0] + [lindex $right end 0]) / 2.0}]
-  set x [expr {($xl + $xr) / 2.0}]
-  lassign [trunk_buffer $x $y] inst net
-  foreach child [list $left $right] cx [list $xl $xr] {
-    set end [trunk_edge $net $x $cx $y]
-    if {[llength $child] == 1} {
-      [lindex $child 0 2] connect $end
-    } else {
-      lassign [trunk_node $child $y] child_x child_inst
-      [$child_inst findITerm A] connect $end
-    }
-  }
-  return [list $x $inst ""]
-}
-lassign [trunk_node $::tile_pins $trunk_y] root_x trunk_root
-set root_input [$trunk_root findITerm A]
+set trunk_y [expr {[lindex $tile_pins 0 1] - 10 * $units}]
+lassign [trunk_node mysid_tile_clk $tile_leaves $trunk_y] root_x trunk_root
+set trunk_input [$trunk_root findITerm A]
 lassign [$trunk_root getLocation] root_x root_y
+$trunk_input connect $::mysid_split_net
+set spine_input [$::mysid_spine_root findITerm A]
+lassign [$::mysid_spine_root getLocation] spine_x spine_y
 
-proc tile_arrival_mean {} {
-  set sum 0.0
-  foreach entry $::tile_pins {
-    set sum [expr {$sum + [pin_arrival [lindex $entry 3]/clk]}]
-  }
-  return [expr {$sum / [llength $::tile_pins]}]
+proc tile_arrival_mean {tile_pins} {
+  return [mean_arrival [lmap entry $tile_pins {string cat [lindex $entry 3] /clk}]]
 }
 
-# The root's feed: the earliest ungated buffer within 120 um of the root, then as many delay
-# buffers as the measured shortfall needs, corrected twice by measurement.
-set feed ""
-foreach tap $taps {
-  lassign $tap name net location arrival
-  set distance [ord::dbu_to_microns [expr {abs([lindex $location 0] - $root_x) + abs([lindex $location 1] - $root_y)}]]
-  if {$distance > 120.0} continue
-  if {$feed eq "" || $arrival < [lindex $feed 3]} {
-    set feed $tap
+# The placement estimate's reduced networks read the trunks 10 ps slower than the same
+# estimate written out and read back as RC networks, which the tree's flat report reads. The
+# branches are matched on the networks.
+proc refresh_parasitics {} {
+  estimate_parasitics -placement -spef_file $::env(OBJECTS_DIR)/tree.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/tree_$corner.spef
   }
 }
-if {$feed eq ""} {
-  utl::error FLW 948 "No ungated clock buffer within 120 um of the tile trunk's root."
-}
-lassign $feed feed_name feed_net feed_location feed_arrival
-set chain {}
-set chain_input ""
-set stage_delay 18.0
+
+# Positive error: the tiles are late, so the register branch waits.
+set tile_delays 0
+set register_delays 0
 for {set round 0} {$round < 4} {incr round} {
-  # Rebuild the chain with the current count
-  $root_input disconnect
-  foreach inst $chain {
-    set out [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
-  }
-  set chain {}
-  set net $feed_net
-  if {$round == 0} {
-    set count 0
-  }
-  for {set k 0} {$k < $count} {incr k} {
-    lassign [trunk_buffer $root_x [expr {$root_y - ($k + 1) * 1080}]] inst out
-    [$inst findITerm A] connect $net
-    lappend chain $inst
-    set net $out
-  }
-  $root_input connect $net
-  estimate_parasitics -placement
-  set error [expr {[tile_arrival_mean] - $target}]
-  utl::info FLW 947 [format "Tile trunk from %s (%.1f ps) with %d delay buffers: tiles at %.1f ps on average, %+.1f ps from the aim." \
-    $feed_name $feed_arrival $count [tile_arrival_mean] $error]
-  if {$error > $stage_delay / 2.0 && $count == 0} {
-    utl::warn FLW 949 [format "The tile trunk is %.1f ps late even without delay buffers." $error]
-    break
-  }
+  refresh_parasitics
+  set mean [mean_arrival $registers]
+  set tiles [tile_arrival_mean $tile_pins]
+  set error [expr {$tiles + $tile_insertion - $mean}]
+  utl::info FLW 947 [format "Registers at %.1f ps on average, tile pins at %.1f ps, tile registers %+.1f ps from them, with %d delay buffers on the tile branch and %d on the register branch." \
+    $mean $tiles $error $tile_delays $register_delays]
   if {abs($error) <= $stage_delay / 2.0} break
-  if {$round > 0 && $count > 0} {
-    set stage_delay [expr {max(8.0, ($last_error - $error) / double($count - $last_count))}]
+  set step [expr {int(round($error / $stage_delay))}]
+  if {$tile_delays > 0 || $step < 0} {
+    set tile_delays [expr {max(0, $tile_delays - $step)}]
+  } else {
+    set register_delays [expr {$register_delays + $step}]
   }
-  set last_error $error
-  set last_count $count
-  set count [expr {max(0, $count + int(round(-$error / $stage_delay)))}]
+  trunk_undelay $trunk_input mysid_tile_delay_clk
+  trunk_delay mysid_tile_delay_clk [$trunk_input getNet] $trunk_input $root_x $root_y $tile_delays
+  trunk_undelay $spine_input mysid_spine_delay_clk
+  trunk_delay mysid_spine_delay_clk [$spine_input getNet] $spine_input $spine_x $spine_y $register_delays
 }
-foreach entry $::tile_pins {
+foreach entry $tile_pins {
   utl::info FLW 950 [format "%s/clk at %.1f ps." [lindex $entry 3] [pin_arrival [lindex $entry 3]/clk]]
 }
 
@@ -245,3 +240,5 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+utl::info FLW 954 [format "After repair: registers at %.1f ps on average, tile pins at %.1f ps." \
+  [mean_arrival $registers] [tile_arrival_mean $tile_pins]]

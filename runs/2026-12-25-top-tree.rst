@@ -1,0 +1,145 @@
+Top clock tree from the floorplan
+=================================
+
+The top's register tree was the stock builder's over the whole 884 um die.
+On the routed base of run ``make-signoff-b8c905b`` it clocked the packer's
+port registers up to 113 ps behind the registers' mean, and the tiles and top
+spread over 161 ps at SS. We replaced it with a tree built from the floorplan
+and judged each version at the tree stage, before routing, with a new report
+(``make top-tree``, ``flow/mysid/tree_report.py``). The report reads the
+design flat, the tiles by their routed netlist and SPEF and the top by the
+tree stage's placement estimate written out as SPEF, one corner a session,
+and fails unless every port register lies within 30 ps of the top registers'
+mean and the registers of tiles and top spread less than 80 ps, at SS and
+FF. Arrivals are taken midway between early and late.
+
+Every run here started from the placed top of ``make-signoff-b8c905b``
+(commit ``b8c905b``, tile views of that run) and ran ``do-cts`` at 8 threads.
+
+The tree
+--------
+
+- A chain of ``BUFx12f`` repeaters takes the clock from the pin at x 442 um
+  up to the feeder band. Its last buffer is the split between the tiles'
+  trunk and the register spine.
+- The register spine is a balanced binary tree along the feeder band, with a
+  repeater every 110 um. It has one leaf per column, where a column is the
+  die under one tile, ending halfway between tile centres.
+- Each column has a tap at the centre of its flops, and a second tap at the
+  centre of its clock gates where it has any. The builder grows a local tree
+  under every tap, every gated clock and ``ring_clk``
+  (``clock_tree_synthesis -clk_nets``), and leaves the hand-built part alone.
+- After the builder, delay buffers in front of each tap bring the taps'
+  mean arrivals into step, and small buffers (``BUFx4f``) at the input of
+  each early leaf driver bring every leaf up to the 95th percentile of the
+  leaves.
+- The tiles' trunk is the former one, with a buffer 2 um from each tile's
+  pin so that the pin sees a sharp edge, as the tile's Liberty insertion
+  delay assumes. Whichever branch at the split is early gets delay buffers.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - port registers, worst from the mean (ps, SS / FF)
+     - spread of tiles and top (ps, SS / FF)
+     - top registers' mean (ps, SS)
+   * - ``top-cts-stock8``
+     - the stock builder, as in ``make-signoff-b8c905b``
+     - 41.1 / 40.8
+     - 166.9 / 137.9
+     - 545.8
+   * - ``top-tree-spine1``
+     - spine and one tap a column
+     - 16.6 / 10.6
+     - 116.7 / 88.6
+     - 542.5
+   * - ``top-tree-spine2``
+     - arrivals taken without the late derate when the branches are matched
+     - 32.3 / 20.9
+     - 100.5 / 78.0
+     - 553.9
+   * - ``top-tree-spine3``
+     - a tap of its own for each column's clock gates
+     - 17.5 / 9.4
+     - 94.3 / 73.2
+     - 558.3
+   * - ``top-tree-spine4``
+     - leaf trim, a buffer at each tile pin, branches matched on RC networks
+     - 15.0 / 10.6
+     - 66.0 / 44.1
+     - 585.0
+
+The same report on the routed base of ``make-signoff-b8c905b``, with its
+extracted SPEF, reads 112.8 ps for the port registers at SS (sign-off's port
+skew figure on that database is the same) and 160.9 ps of spread.
+
+What each step found
+--------------------
+
+- With one tap a column (``spine1``) the columns' means came within 17 ps
+  of each other, but inside the columns with clock gates the gated registers
+  arrived 45 ps after the free ones. The builder hangs the gates on a tree of
+  their own and balances it only roughly.
+- In ``spine3`` each column's gates got their own tap. The remaining spread
+  was inside the builder's local trees (512 to 577 ps in the column under
+  tile 3, where two SRAMs break up its H-tree), and in six 32-register gated
+  nets one level deeper than the rest (up to 606 ps).
+- ``spine4`` trims the leaves. 753 leaf drivers took 1,464 trim buffers in
+  two rounds. The tiles' pins had seen a 124 ps transition at the end of a
+  60 um edge, which made the tiles' registers read 12 ps later than their
+  Liberty insertion delay; with a buffer at each pin that difference is gone.
+
+Per unit at the tree stage of ``spine4`` (``runs/excerpts/2026-12-25-top-tree-spine4.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``u_packer``
+     - 579.3 / 592.7 / 603.6
+     - 376.6 / 383.2 / 392.3
+   * - ``u_collector``
+     - 561.2 / 582.3 / 606.0
+     - 358.4 / 372.2 / 392.4
+   * - ``u_feeder``
+     - 560.9 / 581.5 / 596.6
+     - 364.9 / 378.3 / 392.3
+   * - ``u_output/u_scaler``
+     - 564.1 / 579.9 / 604.1
+     - 361.5 / 374.6 / 393.8
+   * - ``u_settings``
+     - 571.8 / 587.5 / 599.9
+     - 367.9 / 379.1 / 385.7
+   * - ``u_tile0`` to ``u_tile7``
+     - 578.3 / 601.1 to 602.8 / 627.0
+     - 370.0 / 386.9 to 388.5 / 402.5
+   * - SRAM clock pins (not counted)
+     - 547.5 / 593.9 / 647.4
+     - 320.4 / 350.4 / 383.7
+
+Costs and open points
+---------------------
+
+- Latency is higher, not lower: the top registers' mean is 585 ps at SS
+  against 546 ps. The tiles' trunk sets it. From the split to a tile's pin it
+  takes about 300 ps on M5, so the registers must wait that long plus the
+  tile's insertion delay (257 ps in its Liberty).
+- The tree has 2,544 clock buffers against 909, of which 1,464 are trim
+  buffers and 74 are tap delay buffers.
+- The tiles' registers still read 17 ps after the top's mean in the flat
+  report, although the tree stage matched the branches to within 6 ps. The
+  stage's own timer and the flat report disagree by 10 to 14 ps on the
+  registers' arrivals, and that is not yet explained.
+- The tree stage's repair inserted 6,745 hold buffers (6,840 with the stock
+  tree); its worst setup slack is +0.5 ps and hold +19.4 ps in the flow's
+  view (stock tree +9.0 and +16.2).
+- Routing has not yet been run on this tree, so what routing does to the
+  arrivals is not known. The stock tree lost 72 ps at the port registers
+  between the tree stage and the routed, extracted database.
