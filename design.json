@@ -79,6 +79,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=min_reset",
+      "+test=random_start +resets=alone +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=random_start +resets=together +verilator+rand+reset+2 +verilator+seed+2",
       "+test=malformed",
       "+test=saturation"
     ],

@@ -28,7 +28,9 @@ where it stands. "Closed" means that the named bench run passed on commit
      - Tile side from the first synthesis (side = sqrt(area / 0.58)), die from
        the tile (about 672 x 175 um).
      - first synthesis and floorplan of both levels (runs/)
-     - tile done, top open
+     - closed: the top is placed at 884.5 x 215.7 um around the 99.36 um
+       tile (run ``top-place-4``) and routed to GDS with drc and routing
+       passing (run ``make-signoff-b8c905b``)
    * - 2
      - A 32-entry blend table takes 8 ring writes, about 170 core cycles, so
        about one update in 100 straddles a tile boundary; a shift going from
@@ -97,9 +99,12 @@ where it stands. "Closed" means that the named bench run passed on commit
      - medium
      - Synchronized reset ORed into every clock-gate enable, counted in the
        reset's minimum length.
-     - bench run ``min_reset``, gate-level runs from random starts, the
-       four-state reset check
-     - partly: gate-level runs open
+     - bench runs ``min_reset`` and ``random_start`` (from random starts),
+       gate-level runs from random starts, the four-state reset check
+     - closed: ``signoff run --only gatesim`` passed 24 of 24 on the top's
+       synthesized and final netlists, each run from three random starts
+       and from all ones; ``tests/gate_reset/run.sh`` passed 8 of 8 with the
+       routed tile netlist in every tile (seeds 1 to 3 and all ones)
    * - 9
      - 250 mW on 0.1 mm2 gives about 2.05% drop on the top's mesh against its
        2%; the SRAM Liberty charges 1.345 pJ a clock edge (2.85 mW ungated)
@@ -109,7 +114,10 @@ where it stands. "Closed" means that the named bench run passed on commit
        straps sized from the first IR run, 1% of drop in the tile and 2% at
        the top.
      - IR checks of both levels
-     - open
+     - closed: sign-off ir of the tile 0.30% (run ``tile-route-1``); the
+       top's sign-off ir passed and ``check-ir_drop`` passed with 1.670% for
+       both levels together, against the sum of the two limits (run
+       ``make-signoff-b8c905b``)
    * - 10
      - A reset that asserts asynchronously into plain flops can be taken by
        some SRAM address flops in one cycle and by the write enable in the
@@ -120,8 +128,10 @@ where it stands. "Closed" means that the named bench run passed on commit
      - Reset synchronizers built from plain flops that sample the pin through
        D, so that assertion is synchronous too; their cycles are in the
        minimum reset length.
-     - bench run ``core_reset`` (weights intact after a reset during weight
-       writes); the reset-structure check of ``crossings``
+     - bench runs ``core_reset`` (weights intact after a reset during weight
+       writes) and ``min_reset`` (``rst_n`` at every ``clk`` cycle of a
+       weight write, the cut words repaired); the reset-structure check of
+       ``crossings``
      - partly: crossings check open
    * - 11
      - Software writes half of a new blend table without committing, and

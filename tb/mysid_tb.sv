@@ -148,6 +148,7 @@ module mysid_tb;
   // RUN STATE
   real         period_ns;
   string       test;
+  string       resets;
   int unsigned seed;
   longint      cycle;
   longint      clk_edges;
@@ -429,7 +430,7 @@ module mysid_tb;
   // repeats a refused write. The paced loader sends both words back to back
   // and waits 6 ring cycles after WEIGHT_HI, so it must never be refused.
   task automatic load_weights(input int set, input bit repeating = 1'b0, input int corrupt_address = -1,
-                              input logic [63:0] corrupt_mask = '0);
+                              input logic [63:0] corrupt_mask = '0, input int corrupt_count = 1);
     logic [63:0] word;
     logic [31:0] errors;
     logic [1:0]  kinds [4];
@@ -446,7 +447,7 @@ module mysid_tb;
     ring.write(WEIGHT_ADDR, 32'd0);
     for (int address = 0; address < WEIGHT_WORDS; address++) begin
       word = weight_sets[set][address];
-      if (address == corrupt_address) word ^= corrupt_mask;
+      if (address >= corrupt_address && address < corrupt_address + corrupt_count) word ^= corrupt_mask;
       if (repeating) begin
         ring.write_repeat(WEIGHT_LO, word[31:0], repeats);
         ring.write_repeat(WEIGHT_HI, word[63:32], repeats);
@@ -973,17 +974,18 @@ module mysid_tb;
   // BAD_TILES must count it. The core's counters restart with rst_n.
   int bad_count;
 
-  task automatic short_transfer(input bit core_was_reset, input string what);
+  task automatic short_transfer(input bit core_was_reset, input string what, input bit push = 1'b1,
+                                input int tiles = 1);
     longint start;
     if (core_was_reset) bad_count = 0;
     wait_reg(STATUS, RUNNING, RUNNING, 40, {what, ": run before the short transfer"});
-    source.push_malformed(0, 4);
+    if (push) repeat (tiles) source.push_malformed(0, 4);
     start = cycle;
     while (!source.idle()) begin
       if (cycle - start > 2000) fail({what, ": the short transfer was not taken"});
       @(posedge clk_sample);
     end
-    bad_count++;
+    bad_count += tiles;
     wait_reg(BAD_TILES, '1, 32'(bad_count), 40, {what, ": BAD_TILES"});
     wait_reg(ERRORS, SHORT_TILE, SHORT_TILE, 40, {what, ": ERRORS.short_tile"});
     clear_errors(ERROR_BITS, what);
@@ -1033,9 +1035,264 @@ module mysid_tb;
     wait_reg(STATUS, STOPPED | RUNNING, STOPPED, 40, {what, ": stop"});
   endtask
 
+  // RESET SWEEPS
+  // rst_n is asserted a number of clk cycles after the rising ring_clk edge
+  // that takes the data word of a packet. ring_rst_n is asserted so that its
+  // first low sample falls a number of ring_clk cycles before or after that
+  // edge; the packet then leaves the master after 4 idle ring cycles.
+  localparam int SWEEP_CLK_LAST   = 63;   // a handshake takes about 6 ring cycles
+  localparam int SWEEP_RING_FIRST = -4;
+  localparam int SWEEP_RING_LAST  = 8;
+  localparam int SEND_DELAY       = 4;
+
+  // Words that rst_n cuts are loaded wrong first, so the final tile matches
+  // only if every held write was carried out. Words that ring_rst_n cuts are
+  // rewritten with their own value, so a write done or dropped leaves them
+  // right and only a half write spoils one.
+  localparam int          REPAIR_BASE  = 120;
+  localparam logic [63:0] REPAIR_MASK  = 64'h8080_8080_8080_8080;
+  localparam int          REWRITE_BASE = 20;
+
+  int swept_points;
+  int ring_cuts_taken;    // ring resets after which the core had acted on the packet
+  int replies_cut;        // packets that a ring reset left without a reply
+  int counts_before;      // BAD_TILES reads across a core reset that saw the old count
+
+  task automatic core_reset_after_data(input int offset, input bit offer_beat);
+    longint last_edge;
+    @(ring.data_word);
+    @(posedge ring_clk);
+    repeat (offset) @(posedge clk);
+    #0.005;
+    pulse_minimum(1'b1, 1'b0, last_edge);
+    release_cycle = cycle;
+    if (offer_beat) begin
+      source.push_malformed(0, 4);
+      first_ready_armed = 1'b1;
+    end
+    swept_points++;
+  endtask
+
+  task automatic ring_reset_around_data(input int offset, output longint last_edge);
+    repeat (SEND_DELAY + 2 + offset) @(negedge ring_clk);
+    pulse_minimum(1'b0, 1'b1, last_edge);
+    swept_points++;
+  endtask
+
+  // A reply to a packet cut by a ring reset may be missing, but one that
+  // came back must be whole
+  function automatic bit cut_reply(input logic [7:0] tag, input logic [1:0] kind, input logic [7:0] address,
+                                   output logic [31:0] data, input string what);
+    foreach (ring.received[index]) begin
+      if (ring.received[index].header[15:8] == tag) begin
+        if (ring.received[index].header != ring.header(kind | 2'd2, 6'd0, 8'd0, tag, address))
+          fail($sformatf("%s: reply %h to the cut packet at address %h is not whole",
+                         what, ring.received[index].header, address));
+        data = ring.received[index].data;
+        return 1'b1;
+      end
+    end
+    data = '0;
+    replies_cut++;
+    return 1'b0;
+  endfunction
+
+  task automatic after_ring_cut(input longint last_edge);
+    while (ring_edges < last_edge + 3) @(posedge ring_clk);
+  endtask
+
+  function automatic void check_status_value(input logic [31:0] value, input string what);
+    if ((value & ~STATUS_BITS) != 0 || (value & WEIGHT_BUSY) != 0)
+      fail($sformatf("%s: STATUS reads %h", what, value));
+  endfunction
+
+  function automatic void check_count_value(input logic [31:0] value, input int count, input string what);
+    if (value != 32'(count) && value != 32'd0)
+      fail($sformatf("%s: BAD_TILES reads %0d, expected %0d or 0", what, value, count));
+  endfunction
+
+  // WEIGHT WRITE, rst_n at every clk cycle. The engine is stopped, so every
+  // write must be carried out, and WEIGHT_ADDR steps once.
+  task automatic weight_core_point(input int offset);
+    string       what;
+    logic [7:0]  tag;
+    packet_t     packet;
+    int          address;
+    logic [63:0] word;
+    what = $sformatf("core reset %0d clk cycles into a weight write", offset);
+    address = REPAIR_BASE + offset;
+    word = weight_sets[0][address];
+    ring.write(WEIGHT_LO, word[31:0]);
+    fork
+      ring.send(WRITE_REQUEST, 6'd0, WEIGHT_HI, word[63:32], tag);
+      core_reset_after_data(offset, 1'b0);
+    join
+    ring.wait_reply(tag, packet);
+    ring.check_reply(packet, WRITE_REQUEST, tag, WEIGHT_HI);
+    if (packet.header[23:16] != 8'd0) fail($sformatf("%s: WEIGHT_HI replied status %0d", what, packet.header[23:16]));
+    wait_reg(STATUS, CORE_IN_RESET | COMMIT_BUSY | WEIGHT_BUSY, 32'd0, 200, {what, ": recovery"});
+    expect_reg(WEIGHT_ADDR, '1, 32'(address + 1), {what, ": WEIGHT_ADDR"});
+  endtask
+
+  // WEIGHT WRITE, ring_rst_n at every ring_clk cycle
+  task automatic weight_ring_point(input int offset);
+    string       what;
+    logic [7:0]  tag;
+    logic [31:0] data;
+    longint      last_edge;
+    int          address;
+    logic [63:0] word;
+    what = $sformatf("ring reset %0d ring cycles from the data word of a weight write", offset);
+    address = REWRITE_BASE + offset - SWEEP_RING_FIRST;
+    word = weight_sets[0][address];
+    ring.write(WEIGHT_ADDR, 32'(address));
+    ring.write(WEIGHT_LO, word[31:0]);
+    fork
+      begin
+        wait_ring(SEND_DELAY);
+        ring.send(WRITE_REQUEST, 6'd0, WEIGHT_HI, word[63:32], tag);
+      end
+      ring_reset_around_data(offset, last_edge);
+    join
+    after_ring_cut(last_edge);
+    if (cut_reply(tag, WRITE_REQUEST, WEIGHT_HI, data, what) && data != word[63:32])
+      fail($sformatf("%s: WEIGHT_HI reply returns %h", what, data));
+    first_cycle_access(last_edge, what);
+    wait_reg(STATUS, COMMIT_BUSY | WEIGHT_BUSY, 32'd0, 40, {what, ": handshake idle"});
+    expect_reg(WEIGHT_ADDR, '1, 32'd0, {what, ": WEIGHT_ADDR"});
+    expect_reg(WEIGHT_HI, '1, 32'd0, {what, ": WEIGHT_HI"});
+    expect_reg(ERRORS, '1, 32'd0, {what, ": ERRORS"});
+  endtask
+
+  // COMMIT, rst_n at every clk cycle. The COMMIT write has loaded the bank,
+  // so after the recovery copy the core runs exactly as committed. run
+  // alternates, and a committed run takes the beat offered from the first
+  // cycle after the reset.
+  task automatic commit_core_point(input int offset);
+    string      what;
+    logic [7:0] tag;
+    packet_t    packet;
+    bit         run;
+    what = $sformatf("core reset %0d clk cycles into a commit", offset);
+    run = (offset % 2) == 0;
+    ring.write(CONTROL, 32'(run));
+    fork
+      ring.send(WRITE_REQUEST, 6'd0, COMMIT, 32'd1, tag);
+      core_reset_after_data(offset, run);
+    join
+    commits++;
+    ring.wait_reply(tag, packet);
+    ring.check_reply(packet, WRITE_REQUEST, tag, COMMIT);
+    if (packet.header[23:16] != 8'd0) fail($sformatf("%s: COMMIT replied status %0d", what, packet.header[23:16]));
+    reset_recovery(what);
+    wait_reg(STATUS, RUNNING | STOPPED, run ? RUNNING : STOPPED, 40, {what, ": run from the committed bank"});
+    if (run) short_transfer(1'b1, what, 1'b0);
+  endtask
+
+  // COMMIT, ring_rst_n at every ring_clk cycle. The core runs, and the cut
+  // commit would stop it, so running tells whether the core took it.
+  task automatic commit_ring_point(input int offset);
+    string       what;
+    logic [7:0]  tag;
+    logic [31:0] data;
+    logic [31:0] status;
+    longint      last_edge;
+    what = $sformatf("ring reset %0d ring cycles from the data word of a commit", offset);
+    ring.write(CONTROL, 32'd0);
+    fork
+      begin
+        wait_ring(SEND_DELAY);
+        ring.send(WRITE_REQUEST, 6'd0, COMMIT, 32'd1, tag);
+      end
+      ring_reset_around_data(offset, last_edge);
+    join
+    commits++;
+    after_ring_cut(last_edge);
+    if (cut_reply(tag, WRITE_REQUEST, COMMIT, data, what) && data != 32'd1)
+      fail($sformatf("%s: COMMIT reply returns %h", what, data));
+    first_cycle_access(last_edge, what);
+    wait_reg(STATUS, COMMIT_BUSY, 32'd0, 40, {what, ": handshake idle"});
+    expect_reg(CONTROL, '1, 32'd0, {what, ": CONTROL"});
+    expect_reg(SHIFTS, '1, 32'h0000_8888, {what, ": SHIFTS"});
+    wait_ring(10);
+    ring.read(STATUS, status);
+    check_status_value(status, what);
+    if ((status & (RUNNING | STOPPED)) == STOPPED) begin
+      ring_cuts_taken++;
+    end else if ((status & (RUNNING | STOPPED)) == RUNNING) begin
+      short_transfer(1'b0, what);
+    end else begin
+      fail($sformatf("%s: STATUS reads %h with no tile in flight", what, status));
+    end
+    set_run(1'b1, what);
+  endtask
+
+  // STATUS READ, rst_n at every clk cycle. The status handshake runs all the
+  // time, so the sweep of one period meets each of its cycles. Both reads are
+  // answered, BAD_TILES with the count before or after the reset, also while
+  // the snapshot changes over, and the restart of the counts raises no error.
+  task automatic status_core_point(input int offset);
+    string       what;
+    logic [7:0]  tags [2];
+    packet_t     packet;
+    logic [31:0] count;
+    longint      start;
+    what = $sformatf("core reset %0d clk cycles into a status read", offset);
+    short_transfer(1'b0, what, 1'b1, 3);
+    fork
+      begin
+        ring.send(READ_REQUEST, 6'd0, STATUS, 32'd0, tags[0]);
+        ring.send(READ_REQUEST, 6'd0, BAD_TILES, 32'd0, tags[1]);
+      end
+      core_reset_after_data(offset, 1'b0);
+    join
+    ring.wait_reply(tags[0], packet);
+    ring.check_reply(packet, READ_REQUEST, tags[0], STATUS);
+    check_status_value(packet.data, what);
+    ring.wait_reply(tags[1], packet);
+    ring.check_reply(packet, READ_REQUEST, tags[1], BAD_TILES);
+    check_count_value(packet.data, bad_count, what);
+    if (packet.data != 0) counts_before++;
+    start = ring.cycle;
+    do begin
+      ring.read(BAD_TILES, count);
+      check_count_value(count, bad_count, {what, ", after the reset"});
+      if (ring.cycle - start > 200) fail({what, ": BAD_TILES did not restart"});
+    end while (count != 0);
+    bad_count = 0;
+    reset_recovery(what);
+    expect_reg(ERRORS, '1, 32'd0, {what, ": ERRORS after the reset"});
+  endtask
+
+  // STATUS READ, ring_rst_n at every ring_clk cycle. The core's counts
+  // survive, so BAD_TILES grows by two a point.
+  task automatic status_ring_point(input int offset);
+    string       what;
+    logic [7:0]  tags [2];
+    logic [31:0] data;
+    longint      last_edge;
+    what = $sformatf("ring reset %0d ring cycles from the data word of a status read", offset);
+    short_transfer(1'b0, what, 1'b1, 2);
+    fork
+      begin
+        wait_ring(SEND_DELAY);
+        ring.send(READ_REQUEST, 6'd0, STATUS, 32'd0, tags[0]);
+        ring.send(READ_REQUEST, 6'd0, BAD_TILES, 32'd0, tags[1]);
+      end
+      ring_reset_around_data(offset, last_edge);
+    join
+    after_ring_cut(last_edge);
+    if (cut_reply(tags[0], READ_REQUEST, STATUS, data, what)) check_status_value(data, what);
+    if (cut_reply(tags[1], READ_REQUEST, BAD_TILES, data, what)) check_count_value(data, bad_count, what);
+    first_cycle_access(last_edge, what);
+    wait_reg(BAD_TILES, '1, 32'(bad_count), 40, {what, ": BAD_TILES after the reset"});
+    expect_reg(ERRORS, '1, 32'd0, {what, ": ERRORS after the reset"});
+    expect_reg(STATUS, RUNNING | STOPPED | COMMIT_BUSY, RUNNING, {what, ": core run after the reset"});
+  endtask
+
   task automatic test_min_reset();
     longint last_edge;
-    arm_watchdog(260000);
+    arm_watchdog(400000);
     open_case("workload", 6);
     read_weights({CASES, "/workload"}, 0);
     read_settings({CASES, "/workload"}, 0);
@@ -1067,19 +1324,105 @@ module mysid_tb;
     short_transfer(1'b0, "ring reset");
     set_run(1'b0, "stop");
     wait_reg(STATUS, STOPPED, STOPPED, 40, "stop");
-    load_weights(0);
 
-    // Reset edges swept across a commit handshake
-    for (int offset = 0; offset <= 120; offset += 6) sweep_point(1'b1, 1'b0, offset);
-    for (int offset = 0; offset <= 120; offset += 6) sweep_point(1'b1, 1'b1, offset);
-    for (int offset = 0; offset <= 120; offset += 10) sweep_point(1'b0, 1'b1, offset);
+    // Weight writes with the engine stopped
+    load_weights(0, 1'b0, REPAIR_BASE, REPAIR_MASK, SWEEP_CLK_LAST + 1);
+    ring.write(WEIGHT_ADDR, 32'(REPAIR_BASE));
+    for (int offset = 0; offset <= SWEEP_CLK_LAST; offset++) weight_core_point(offset);
+    for (int offset = SWEEP_RING_FIRST; offset <= SWEEP_RING_LAST; offset++) weight_ring_point(offset);
+    expect_reg(ERRORS, '1, 32'd0, "ERRORS after the weight sweeps");
 
-    // One whole tile with the final settings and weights
+    // Commits
+    for (int offset = 0; offset <= SWEEP_CLK_LAST; offset++) commit_core_point(offset);
+    set_run(1'b0, "stop");
+    wait_reg(STATUS, STOPPED | RUNNING, STOPPED, 40, "stop");
+    for (int offset = 0; offset <= 60; offset += 6) sweep_point(1'b1, 1'b1, offset);
+    set_run(1'b1, "run");
+    for (int offset = SWEEP_RING_FIRST; offset <= SWEEP_RING_LAST; offset++) commit_ring_point(offset);
+
+    // Status reads with the core running
+    for (int offset = 0; offset <= SWEEP_CLK_LAST; offset++) status_core_point(offset);
+    for (int offset = SWEEP_RING_FIRST; offset <= SWEEP_RING_LAST; offset++) status_ring_point(offset);
+    $display("%0d reset points swept; %0d of %0d cut commits taken by the core; %0d packets cut by a ring reset; %0d of %0d BAD_TILES reads across a core reset before the restart",
+             swept_points, ring_cuts_taken, SWEEP_RING_LAST - SWEEP_RING_FIRST + 1, replies_cut,
+             counts_before, SWEEP_CLK_LAST + 1);
+
+    // One whole tile with the final settings and the repaired weights
     write_settings(0, 1'b1);
     commit("final commit");
     source.push_tile(0);
     wait_tiles(1, 2 * TILE_CYCLES, "min_reset");
     expect_quiet_output(200);
+  endtask
+
+  // RANDOM START
+  // Flops and memories start from the values of +verilator+rand+reset+2 and
+  // the seed. The ports show some of them before the first clock edge, and
+  // a run that sees only zeros there fails, because it did not start from
+  // random values. With +resets=alone the ring reset comes first, while the
+  // core runs from its random state, and the core reset follows. With
+  // +resets=together both pins are low from time 0.
+  logic [75:0] start_ports;
+
+  initial begin
+    #0.2;
+    start_ports = {ring_out_valid, ring_out_data, m_axis_tvalid, m_axis_tlast, m_axis_tdata, s_axis_tready};
+    $display("start state at the ports: %h", start_ports);
+  end
+
+  task automatic test_random_start();
+    string  what;
+    longint last_edge;
+    arm_watchdog(120000);
+    open_case("workload", 6);
+    read_weights({CASES, "/workload"}, 0);
+    read_settings({CASES, "/workload"}, 0);
+
+    if (resets == "alone") begin
+      pulse_minimum(1'b0, 1'b1, last_edge);
+      first_cycle_access(last_edge, "ring reset from a random start");
+      expect_ring_reset_values("register after the ring reset from a random start");
+      what = "core reset from a random start";
+      pulse_minimum(1'b1, 1'b0, last_edge);
+    end else if (resets == "together") begin
+      what = "both resets from a random start";
+      pulse_minimum(1'b1, 1'b1, last_edge);
+    end else begin
+      fail({"unknown +resets=", resets});
+    end
+    if (start_ports == '0)
+      fail("every port read 0 before the first clock edge, so the run did not start from random values");
+
+    // A beat offered from the first cycle after the reset must wait for run
+    source.push_malformed(0, 4);
+    release_cycle = cycle;
+    first_ready_armed = 1'b1;
+    ready_watch_start = cycle;
+    ready_watch = 1'b1;
+    if (resets == "together") first_cycle_access(last_edge, what);
+    reset_recovery(what);
+    expect_reg(STATUS, STATUS_BITS, STOPPED, {what, ": STATUS"});
+    expect_reg(TILES_IN, '1, 32'd0, {what, ": TILES_IN"});
+    expect_reg(TILES_OUT, '1, 32'd0, {what, ": TILES_OUT"});
+    expect_reg(BAD_TILES, '1, 32'd0, {what, ": BAD_TILES"});
+    if (resets == "together") begin
+      expect_reg(ERRORS, '1, 32'd0, {what, ": ERRORS"});
+      expect_ring_reset_values({what, ": register"});
+    end else begin
+      // The core ran unreset beside the ring, so its counts may have set errors
+      clear_errors(ERROR_BITS, what);
+    end
+
+    load_weights(0);
+    write_settings(0, 1'b1);
+    if (source.accepted != 0) fail($sformatf("%s: %0d beats taken with run at 0", what, source.accepted));
+    ready_watch = 1'b0;
+    commit(what);
+    short_transfer(1'b1, what, 1'b0);
+    source.push_tile(0);
+    wait_tiles(1, 2 * TILE_CYCLES, what);
+    expect_quiet_output(200);
+    expect_counts(1, 1, 1, what);
   endtask
 
   // MALFORMED TILES
@@ -1118,17 +1461,22 @@ module mysid_tb;
     expect_counts(2, 2, 0, "saturation");
   endtask
 
-  // Gate simulation starts from random register values, so the design's
-  // assertions wait for the first core reset to clear them.
+  // Gate simulation and random_start begin from random register values, so
+  // the design's assertions wait for the end of the first core reset. With
+  // +resets=alone rst_n is high from time 0 and falls only later.
   initial begin
     $assertoff;
+    #1;
+    wait (!rst_n);
     @(posedge rst_n);
     $asserton;
   end
 
   // MAIN
   initial begin
-    rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("resets=%s", resets)) resets = "together";
+    rst_n = (test == "random_start" && resets == "alone");
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -1138,12 +1486,15 @@ module mysid_tb;
     ring_edges = 0;
     commits = 0;
     bad_count = 0;
+    swept_points = 0;
+    ring_cuts_taken = 0;
+    replies_cut = 0;
+    counts_before = 0;
     reset_strobes = 0;
     release_strobes = 0;
     first_ready_armed = 1'b0;
     ready_watch = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     source.seed(seed);
     sink.seed(seed + 1);
@@ -1163,6 +1514,7 @@ module mysid_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "min_reset":  test_min_reset();
+      "random_start": test_random_start();
       "malformed":  test_malformed();
       "saturation": test_saturation();
       default:      fail({"unknown test ", test});
