@@ -435,11 +435,15 @@ TOP_CHECKS    = check-slvt_share test-check-slvt_share check-net_geometry test-c
                 check-clock_skew test-check-clock_skew check-flat_timing-slow check-flat_timing-fast \
                 test-check-flat_timing check-ir_drop test-check-ir_drop check-scan-top
 
-.PHONY: signoff signoff-steps signoff-tile signoff-top
+.PHONY: signoff signoff-steps signoff-tile signoff-top signoff-views
 signoff:
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps
 
-signoff-steps: signoff-tile signoff-top $(TILE_CHECKS) $(TOP_CHECKS)
+signoff-steps: signoff-tile signoff-top signoff-views $(TILE_CHECKS) $(TOP_CHECKS)
+
+# The hand-off views, written once both levels are built (flow/views.mk)
+signoff-views: tile-abstract $(TOP_FINAL_TARGET)
+	$(MAKE) --no-print-directory views
 
 signoff-tile: tile-abstract
 	signoff run signoff/mac_tile.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/mac_tile

@@ -73,6 +73,16 @@ Runs
      - 15.0 / 10.6
      - 66.0 / 44.1
      - 585.0
+   * - ``top-tree-spine5``
+     - arrivals read midway between the slow corner's early and late ones
+     - 32.6 / 31.4
+     - 99.8 / 66.2
+     - 552.5
+   * - ``top-tree-spine6``
+     - the hand-built buffers held as built (dont_touch) through repair
+     - 15.0 / 10.3
+     - 58.9 / 34.2
+     - 583.7
 
 The same report on the routed base of ``make-signoff-b8c905b``, with its
 extracted SPEF, reads 112.8 ps for the port registers at SS (sign-off's port
@@ -89,12 +99,24 @@ What each step found
   was inside the builder's local trees (512 to 577 ps in the column under
   tile 3, where two SRAMs break up its H-tree), and in six 32-register gated
   nets one level deeper than the rest (up to 606 ps).
+- ``spine5`` failed where ``spine4`` had passed. The stage's timing repair
+  had taken a spine repeater out and swapped another to SLVT after the
+  branches were matched, which moved every register 33 ps earlier (the
+  report's path to ``u_packer/skid_data_q[37]`` shows both). In ``spine6``
+  every hand-built buffer and its net is held as built, and the registers
+  stay within 2 ps of where the matching left them.
+- The stage's own timer and the flat report disagreed by 10 to 14 ps on the
+  registers in ``spine2`` to ``spine4``. The flat report reads an arrival
+  midway between the slow corner's early and late ones, and the early one is
+  not the late one less 10% (553.7 against 636.4 ps on
+  ``u_settings/wgt_wr``). Since ``spine5`` the stage reads arrivals the same
+  way, scaling the late arrival by the ratio on a sample of 40 registers.
 - ``spine4`` trims the leaves. 753 leaf drivers took 1,464 trim buffers in
   two rounds. The tiles' pins had seen a 124 ps transition at the end of a
   60 um edge, which made the tiles' registers read 12 ps later than their
   Liberty insertion delay; with a buffer at each pin that difference is gone.
 
-Per unit at the tree stage of ``spine4`` (``runs/excerpts/2026-12-25-top-tree-spine4.txt``):
+Per unit at the tree stage of ``spine6`` (``runs/excerpts/2026-12-25-top-tree-spine6.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -103,26 +125,38 @@ Per unit at the tree stage of ``spine4`` (``runs/excerpts/2026-12-25-top-tree-sp
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``u_packer``
-     - 579.3 / 592.7 / 603.6
-     - 376.6 / 383.2 / 392.3
+     - 563.3 / 589.9 / 600.3
+     - 368.0 / 382.2 / 387.9
    * - ``u_collector``
-     - 561.2 / 582.3 / 606.0
-     - 358.4 / 372.2 / 392.4
+     - 562.5 / 581.9 / 606.0
+     - 358.4 / 371.9 / 392.4
    * - ``u_feeder``
-     - 560.9 / 581.5 / 596.6
-     - 364.9 / 378.3 / 392.3
+     - 554.8 / 579.6 / 596.6
+     - 365.8 / 377.7 / 392.3
    * - ``u_output/u_scaler``
-     - 564.1 / 579.9 / 604.1
-     - 361.5 / 374.6 / 393.8
+     - 564.2 / 577.3 / 595.8
+     - 359.0 / 373.8 / 386.1
    * - ``u_settings``
-     - 571.8 / 587.5 / 599.9
-     - 367.9 / 379.1 / 385.7
+     - 571.8 / 586.5 / 596.1
+     - 367.9 / 378.5 / 384.0
    * - ``u_tile0`` to ``u_tile7``
-     - 578.3 / 601.1 to 602.8 / 627.0
-     - 370.0 / 386.9 to 388.5 / 402.5
+     - 562.2 / 584.9 to 586.7 / 610.7
+     - 360.1 / 377.0 to 378.6 / 392.6
    * - SRAM clock pins (not counted)
-     - 547.5 / 593.9 / 647.4
-     - 320.4 / 350.4 / 383.7
+     - 547.5 / 597.1 / 647.4
+     - 320.4 / 352.4 / 383.7
+
+Routing
+-------
+
+To see whether global routing foretells what routing does to a tree, we ran
+the same report on the stock tree's global route (``5_1_grt.odb`` of
+``make-signoff-b8c905b``, routed again in a session of its own with the
+flow's settings and read by ``estimate_parasitics -global_routing``). It reads
+109.8 ps at the port registers and 163.7 ps of spread at SS, close to the
+112.8 ps and 160.9 ps of the routed and extracted database, against 41.1 ps
+and 166.9 ps at the tree stage. So the stock tree's port registers moved at
+global routing, and global routing is where a tree can be judged next.
 
 Costs and open points
 ---------------------
@@ -131,15 +165,12 @@ Costs and open points
   against 546 ps. The tiles' trunk sets it. From the split to a tile's pin it
   takes about 300 ps on M5, so the registers must wait that long plus the
   tile's insertion delay (257 ps in its Liberty).
-- The tree has 2,544 clock buffers against 909, of which 1,464 are trim
-  buffers and 74 are tap delay buffers.
-- The tiles' registers still read 17 ps after the top's mean in the flat
-  report, although the tree stage matched the branches to within 6 ps. The
-  stage's own timer and the flat report disagree by 10 to 14 ps on the
-  registers' arrivals, and that is not yet explained.
-- The tree stage's repair inserted 6,745 hold buffers (6,840 with the stock
-  tree); its worst setup slack is +0.5 ps and hold +19.4 ps in the flow's
-  view (stock tree +9.0 and +16.2).
-- Routing has not yet been run on this tree, so what routing does to the
-  arrivals is not known. The stock tree lost 72 ps at the port registers
-  between the tree stage and the routed, extracted database.
+- The tree of ``spine6`` has 2,514 clock buffers against 909, of which 1,436
+  are trim buffers and 75 are tap delay buffers.
+- In ``spine6`` the tiles' registers read 2 ps from the top's mean at SS
+  (585 against 583.7 ps) and 2 ps at FF.
+- The tree stage's repair inserted 6,777 hold buffers in ``spine6`` (6,840
+  with the stock tree). Its worst slack in the flow's view is +0.7 ps setup
+  and +16.6 ps hold (stock tree +9.0 and +16.2).
+- Routing has not yet been run on ``spine6``, so what routing does to its
+  arrivals is not known (see Routing).

@@ -14,10 +14,26 @@ if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 set tile_insertion [expr {($tile_min + $tile_max) / 2.0}]
 
 # Database names keep their escapes, which get_pins takes as they are.
-# Arrivals are the slow corner's late ones with the SDC's 5% derate taken off, as the tile's
-# Liberty insertion delay is.
+# Arrivals are read as the flat tree report reads them, midway between the slow corner's early
+# and late arrivals. This session holds both corners, so its early arrival is the fast one's;
+# the slow early arrival is scaled from the late one by their ratio on a sample of registers
+# (midway_ratio), which is 0.935 or so.
+set ::midway 1.0
 proc pin_arrival {name} {
-  return [expr {[get_property [get_pins $name] arrival_max_rise] / 1.05}]
+  return [expr {[get_property [get_pins $name] arrival_max_rise] * $::midway}]
+}
+
+proc midway_ratio {pins} {
+  set step [expr {max(1, [llength $pins] / 40)}]
+  set early 0.0
+  set late 0.0
+  for {set k 0} {$k < [llength $pins]} {incr k $step} {
+    set pin [get_pins [lindex $pins $k]]
+    set path [find_timing_paths -to $pin -path_delay min -scenes slow -unconstrained -group_path_count 1]
+    set early [expr {$early + [get_property [lindex [get_property $path points] end] arrival]}]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {(1.0 + $early / $late) / 2.0}]
 }
 
 # Register clock pins below a clock net, through buffers, inverters, delay cells and clock
@@ -86,6 +102,8 @@ foreach tap $::mysid_taps {
   }
   lappend tap_pins $pins
 }
+set ::midway [midway_ratio [concat {*}$tap_pins]]
+utl::info FLW 956 [format "Slow-corner arrivals read at %.3f of the late ones." $::midway]
 set target [tcl::mathfunc::max {*}[lmap pins $tap_pins {mean_arrival $pins}]]
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
@@ -188,6 +206,8 @@ proc refresh_parasitics {} {
   }
 }
 
+set ::midway [midway_ratio $registers]
+
 # Positive error: the tiles are late, so the register branch waits.
 set tile_delays 0
 set register_delays 0
@@ -212,6 +232,15 @@ for {set round 0} {$round < 4} {incr round} {
 }
 foreach entry $tile_pins {
   utl::info FLW 950 [format "%s/clk at %.1f ps." [lindex $entry 3] [pin_arrival [lindex $entry 3]/clk]]
+}
+
+# The hand-built trunks, taps and their delay buffers are held as built. Timing repair took a
+# spine repeater out and swapped another's threshold, which moved every register 33 ps.
+foreach inst [$block getInsts] {
+  if {[string match mysid_*_clk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
 }
 
 repair_clock_nets
