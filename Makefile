@@ -304,8 +304,9 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key
 
 top-final: $(TOP_STAMPS)/final.done
 
-# Timing ECO on the routed database, as a variant of its own: repair, legalise, reroute the
-# touched nets, refill, then the flow's final report and GDS (flow/mysid/eco.tcl).
+# Timing ECO on the routed database, as a variant of its own: clock and setup repair, reroute of
+# the touched nets, hold and slew repair on the extracted route, a second reroute, refill, then
+# the flow's final report and GDS (flow/mysid/eco.tcl).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mysid/eco
 TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS))
 

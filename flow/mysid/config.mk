@@ -103,5 +103,12 @@ export ECO_HOLD_MARGIN  ?= 10
 # Clock pin slew that the ECO sizes and splits clock nets to, at SS (ps). Sign-off allows 60 ps at
 # TT; on the routed top the worst leaf read 158.6 ps at SS and 152.2 ps at TT.
 export ECO_CLOCK_SLEW   ?= 55
-# SRAM clock pins: the flow's extraction read 377 ps where sign-off read 496 ps against 320 ps
+# SRAM clock pins. The aim holds the SRAM's own pin, while sign-off's worst pin on the net is the
+# clock gate's output: 350.6 ps at the pin of u_sram_wgt and 464.2 ps at its gate on the routed
+# top, read alike by the flow and by a session of the slow corner alone.
 export ECO_MACRO_CLOCK_SLEW ?= 200
+# Pin slew and capacitance margins (%) of the ECO's repair_design, which runs last on the
+# extracted route. Sign-off found 11 pins up to 341.6 ps against 320 ps after an ECO that
+# repaired slew only before its setup and hold repairs, with 5%.
+export ECO_SLEW_MARGIN ?= 10
+export ECO_CAP_MARGIN  ?= 10

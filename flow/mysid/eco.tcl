@@ -1,18 +1,3 @@
-# Timing ECO on the routed top
-#
-# Reads the routed database of the base variant with its extracted parasitics at both corners
-# (placement estimates for the nets the ECO makes); sizes, splits and clones clock drivers whose
-# clock pins are over the slew aims; reads the constraints again so that the port budgets follow
-# the edited tree; repairs data slew, then setup and then hold in place; legalises only new and
-# resized cells; rebuilds every signal wire along the routing stage's guides (new guides for the
-# touched nets), with the reserved M6 tracks over the tiles blocked
-# (flow/mysid/reserved_tracks.tcl); refills and writes 6_1_fill.odb and the constraints as
-# they stand, 6_1_fill.sdc, of this variant. The Makefile then runs the flow's final report and
-# GDS on it.
-#
-# Environment: ECO_SOURCE (results folder of the routed base variant), MYSID_SDC (the flow's
-# constraints), ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_CLOCK_SLEW and
-# ECO_MACRO_CLOCK_SLEW (ps, at SS).
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE)
 file copy -force $source_dir/6_final.odb $::env(RESULTS_DIR)/eco_in.odb
@@ -20,38 +5,104 @@ file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/eco_in.sdc
 load_design eco_in.odb eco_in.sdc
 source $::env(MYSID_FLOW)/layer_rc.tcl
 set_propagated_clock [all_clocks]
-# Placement estimates first, then the extracted wiring over them: routed nets keep their
-# extraction, and a net that the ECO makes is estimated from its placement. With the
-# extraction alone, new nets had no parasitics (EST-0027) and were judged by pin loads, so that
-# 54 slew buffers of an earlier run went over the slew limit once routed. Edits outside the
-# resizer's commands (sizes, clones) leave their nets to be estimated again, which the next
-# resizer command refuses (EST-0104), so the pair is repeated after such edits. A net that lost
-# sinks keeps its extracted wiring to them, which overstates its load.
-proc eco_parasitics {} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
-  }
-}
-eco_parasitics
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# CELL AND NET STATE
+# Each cell's master, location and the net on each signal pin
+proc eco_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $state
+}
+
+# Nets that lost or gained a pin since the state given, and every net of a cell that is new,
+# removed or moved. For the route, every net of a resized cell counts too, and so does every
+# data net of a cell with a rewired pin: the router works out such a cell's access points
+# again, and a kept wire on an old one stopped it at DRT-1231.
+proc eco_touched_nets {before {route 0}} {
+  set block [ord::get_db_block]
+  set now [eco_state]
+  set touched [dict create]
+  dict for {name entry} $now {
+    lassign $entry master location nets
+    if {![dict exists $before $name]} {
+      foreach net [dict values $nets] { dict set touched $net 1 }
+      continue
+    }
+    lassign [dict get $before $name] old_master old_location old_nets
+    if {$location ne $old_location || ($route && $master ne $old_master)} {
+      foreach net [concat [dict values $nets] [dict values $old_nets]] { dict set touched $net 1 }
+      continue
+    }
+    set rewired 0
+    foreach pin [lsort -unique [concat [dict keys $nets] [dict keys $old_nets]]] {
+      set net [expr {[dict exists $nets $pin] ? [dict get $nets $pin] : ""}]
+      set old_net [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+      if {$net eq $old_net} continue
+      set rewired 1
+      foreach n [list $net $old_net] {
+        if {$n ne ""} { dict set touched $n 1 }
+      }
+    }
+    if {$route && $rewired} {
+      foreach net [dict values $nets] {
+        if {[[$block findNet $net] getSigType] ne "CLOCK"} { dict set touched $net 1 }
+      }
+    }
+  }
+  dict for {name entry} $before {
+    if {![dict exists $now $name]} {
+      foreach net [dict values [lindex $entry 2]] { dict set touched $net 1 }
+    }
+  }
+  return [dict keys $touched]
+}
+
+# PARASITICS
+# Each corner reads the extraction on its own, as sign-off does: read once for both corners,
+# the fast corner's hold was 4.8 ps off. read_spef drops the placement estimates of every net
+# and leaves a net that it does not name with no wire, so the nets that the edits touched are
+# estimated again after it (a split leaf otherwise keeps its wiring to the sinks it lost, and a
+# new net has none). est::estimate_parasitic_net does not mark the timing stale, so no report
+# may come between the read and the estimates.
+proc eco_parasitics {spef before} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set estimated 0
+  foreach name [eco_touched_nets $before] {
+    set net [get_nets -quiet $name]
+    if {[llength $net] == 1} {
+      est::estimate_parasitic_net $net
+      incr estimated
+    }
+  }
+  return $estimated
+}
 
 proc report_slack {label} {
   utl::info FLW 960 [format "%s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
-report_slack "before the ECO"
-
-# Each cell as it stands, so that only new, resized or moved ones are legalised and rerouted
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 remove_fillers
+set before [eco_state]
+set spef $::env(ECO_SOURCE)/6_final.spef
+eco_parasitics $spef $before
+report_slack "before the ECO"
+
 # The reserved M6 tracks over the tiles are blocked before any guide or wire is rebuilt
 source $::env(MYSID_FLOW)/reserved_tracks.tcl
 mysid_reserve_m6_tracks tile
@@ -62,14 +113,14 @@ global_route -start_incremental
 # Clock nets are sized here at the slow corner, with their extracted wiring, which a resized
 # driver keeps: a net's driver (a clock buffer or clock gate) grows one size a round while a
 # register or SRAM clock pin on it is over ECO_CLOCK_SLEW (the tiles' pins hang on the balanced
-# trunk and are left alone); a leaf net still over after the
-# largest size has its sinks split between two new buffers, each at the middle of its half, if a
-# clock gate lies above it. Ungated leaves, which clock the port registers, are not split in
-# series: in a run that did so, the packer's port registers on a split leaf (clkbuf_leaf_205)
-# ran 67 ps behind the port registers' mean against 47 ps. An ungated leaf still over after the
-# largest size is instead split by a clone: a second driver of the same size on the same input
-# net takes the half of the sinks away from the first, so no stage is added to either half
-# (the run with sizing alone left 27 collector pins at 104.8 ps against 60 ps at TT).
+# trunk and are left alone); a leaf net still over after the largest size has its sinks split
+# between two new buffers, each at the middle of its half, if a clock gate lies above it.
+# Ungated leaves, which clock the port registers, are not split in series: in a run that did
+# so, the packer's port registers on a split leaf (clkbuf_leaf_205) ran 67 ps behind the port
+# registers' mean against 47 ps. An ungated leaf still over after the largest size is instead
+# split by a clone: a second driver of the same size on the same input net takes the half of
+# the sinks away from the first, so no stage is added to either half (the run with sizing alone
+# left 27 collector pins at 104.8 ps against 60 ps at TT).
 set ::eco_clock_slew $::env(ECO_CLOCK_SLEW)
 set ::eco_macro_clock_slew $::env(ECO_MACRO_CLOCK_SLEW)
 set ::eco_sizes {
@@ -114,7 +165,10 @@ proc eco_clock_nets {} {
           continue
         }
         if {$out eq "NULL"} continue
-        lappend result [list $inst $out $below]
+        # The hand-built trunks and their delay buffers stay as the tree stage built them
+        if {![$inst isDoNotTouch]} {
+          lappend result [list $inst $out $below]
+        }
         lappend next [list $out $below]
       }
     }
@@ -149,51 +203,6 @@ proc eco_clock_sinks {net} {
   return [list $excess $pins]
 }
 
-set clock_resized 0
-for {set round 0} {$round < 4} {incr round} {
-  set changed 0
-  foreach entry [eco_clock_nets] {
-    lassign $entry inst net gated
-    lassign [eco_clock_sinks $net] excess pins
-    if {$excess <= 0} continue
-    set next [eco_next_size [[$inst getMaster] getName]]
-    if {$next eq ""} continue
-    replace_cell [$inst getName] $next
-    incr changed
-  }
-  incr clock_resized $changed
-  if {!$changed} break
-}
-eco_parasitics
-set clock_split 0
-foreach entry [eco_clock_nets] {
-  lassign $entry inst net gated
-  if {!$gated} continue
-  lassign [eco_clock_sinks $net] excess pins
-  if {[llength $pins] < 4 || $excess <= 0} continue
-  set points {}
-  foreach pin $pins {
-    lassign [$pin getAvgXY] found x y
-    lappend points [list $x $y [$pin getName] $pin]
-  }
-  set xs [lmap p $points {lindex $p 0}]
-  set ys [lmap p $points {lindex $p 1}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set points [lsort -integer -index $axis $points]
-  set half [expr {[llength $points] / 2}]
-  foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
-    set cx [expr {[tcl::mathop::+ {*}[lmap p $part {lindex $p 0}]] / double([llength $part]) / $units}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap p $part {lindex $p 1}]] / double([llength $part]) / $units}]
-    set name eco_clk_[incr clock_split]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
-      -load_pins [lmap p $part {lindex $p 2}] -location [list $cx $cy] \
-      -buffer_name $name -net_name ${name}_net
-    # The new net takes a number after the name given, so it is found from a load
-    [[lindex $part 0 3] getNet] setSigType CLOCK
-  }
-}
-
 # Sinks of a leaf in two halves along the longer side of their bounding box: {near far}, the
 # first half the nearer to the point given
 proc eco_halves {pins x0 y0} {
@@ -222,14 +231,49 @@ proc eco_centre {points} {
   list [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double($n))}] \
        [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double($n))}]
 }
+
+set clock_resized 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach entry [eco_clock_nets] {
+    lassign $entry inst net gated
+    lassign [eco_clock_sinks $net] excess pins
+    if {$excess <= 0} continue
+    set next [eco_next_size [[$inst getMaster] getName]]
+    if {$next eq ""} continue
+    replace_cell [$inst getName] $next
+    incr changed
+  }
+  incr clock_resized $changed
+  if {!$changed} break
+}
+eco_parasitics $spef $before
+set clock_split 0
+foreach entry [eco_clock_nets] {
+  lassign $entry inst net gated
+  if {!$gated} continue
+  lassign [eco_clock_sinks $net] excess pins
+  if {[llength $pins] < 4 || $excess <= 0} continue
+  lassign [$inst getLocation] x0 y0
+  foreach part [eco_halves $pins $x0 $y0] {
+    lassign [eco_centre $part] cx cy
+    set name eco_clk_[incr clock_split]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+      -load_pins [lmap p $part {[lindex $p 2] getName}] \
+      -location [list [expr {$cx / double($units)}] [expr {$cy / double($units)}]] \
+      -buffer_name $name -net_name ${name}_net
+    # The new net takes a number after the name given, so it is found from a load
+    [[lindex $part 0 2] getNet] setSigType CLOCK
+  }
+}
+
 # A buffer-driven leaf still over grows a size a round, and once at the largest it is split by
-# a clone; leaves behind the split buffers above are judged again with them. A net that lost
-# half its sinks to a clone is not judged again: it keeps its extraction, wires to the moved
-# sinks included (in a trial, a leaf of 14 sinks read as far over with 7, and then with 3).
+# a clone; leaves behind the split buffers above are judged again with them. A leaf is cloned
+# once at most.
 set clock_cloned 0
 set cloned_nets [dict create]
 for {set round 0} {$round < 3} {incr round} {
-  eco_parasitics
+  eco_parasitics $spef $before
   set changed 0
   foreach entry [eco_clock_nets] {
     lassign $entry inst net gated
@@ -286,92 +330,177 @@ utl::info FLW 963 "ECO: $clock_resized clock drivers resized, $clock_split clock
 # The budgets count from the pin at the registers' mean clock arrival (constraints/mysid.sdc),
 # which the edits above move. The routing stage's SDC keeps the pin chosen after the tree:
 # in an earlier run it lay 7.1 ps before the one that sign-off chose on the final layout. The
-# SDC is read again, and the extraction after it, since a load set after the parasitics is
+# SDC is read again, and the parasitics after it, since a load set after the parasitics is
 # timed wrongly until they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(MYSID_SDC)
-eco_parasitics
-report_slack "after the clock edits and the budgets read again"
+set estimated [eco_parasitics $spef $before]
+report_slack "after the clock edits and the budgets read again ($estimated nets estimated)"
 
 # Pin slew and capacitance on data nets, which routing lengthened
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set cap_margin $::env(ECO_CAP_MARGIN)
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 
 # Setup is repaired as the functional mode sees it: with scan_en and test_mode free, the flow's
 # constraints also time the reset pin through the scan bypass of the reset synchronizers, a
-# path that only shift mode (at 10 ns) uses. Hold is repaired with both free, which covers the
-# paths of both modes.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_slack "functional setup before the ECO"
-# Buffer removal crashed in this session (UnbufferMove::doMove, signal 11) on a routed
-# database read with its parasitics, so the ECO only resizes, swaps Vt and adds buffers.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-unset_case_analysis [get_ports {scan_en test_mode}]
+# path that only shift mode (at 10 ns) uses. Buffer removal crashed in this session
+# (UnbufferMove::doMove, signal 11) on a routed database read with its parasitics, so the ECO
+# only resizes, swaps Vt and adds buffers.
+proc eco_repair_setup {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  report_slack "functional setup before repair"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+eco_repair_setup
+
+# LEGALISATION AND ROUTE
+# Cells unchanged since the state given are locked, so the legaliser moves only the new and
+# resized ones. These keep a site free on each side, so that none blocks the only access point
+# of a neighbour's pin (the router stopped at DRT-1231 on a scan enable pin without it).
+proc eco_legalise {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+      lappend padded [$inst getName]
+    }
+  }
+  set padded [get_cells $padded]
+  set_placement_padding -instances $padded -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The incremental global route gives new guides to the nets that the edits touched, and every
+# other net keeps its guides and its wires; only the touched nets lose theirs. The detailed
+# router's first pass still covers the whole die (64 min at 4 threads on the top, with 5,214
+# violations after it against 19,718 when every wire was rebuilt). It can stop at DRT-1231 on a
+# pin of a kept net beside a changed cell; the wires of that cell's nets and of its neighbours'
+# then go too, and it runs again. Note that the retry starts with the stopped router's memory
+# still held (23 GB against 7.7 GB at the first start).
+proc eco_destroy_wires {names} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  return $destroyed
+}
+
+proc eco_inaccessible_pin {} {
+  if {![env_var_exists_and_non_empty RUN_LOG_NAME_STEM]} { return "" }
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {![file readable $log]} { return "" }
+  set file [open $log r]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  return [lindex $pins end]
+}
+
+proc eco_neighbour_nets {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} { return {} }
+  set reach [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set b [$other getBBox]
+    if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$other ne $inst && [$net getSigType] eq "CLOCK"} continue
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc eco_route {before label} {
+  set block [ord::get_db_block]
+  eco_legalise $before
+  global_route -end_incremental
+  set touched [eco_touched_nets $before 1]
+  set rerouted [eco_destroy_wires $touched]
+  set unrouted 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} { incr unrouted }
+  }
+  utl::info FLW 961 "$label: [llength $touched] nets touched, $unrouted to route, $rerouted of them\
+    with their old wires removed."
+  if {!$unrouted} return
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty dbProcessNode]} {
+    lappend route_args -db_process_node $::env(dbProcessNode)
+  }
+  set start [clock seconds]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    set pin [eco_inaccessible_pin]
+    if {$message ne "DRT-1231" || $pin eq "" || $attempt == 4} {
+      error $message
+    }
+    set nets [eco_neighbour_nets [file dirname $pin]]
+    set destroyed [eco_destroy_wires $nets]
+    incr rerouted $destroyed
+    utl::warn FLW 964 "$label: no access point on $pin; $destroyed more nets around it rerouted."
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 962 "The ECO left nets unrouted."
+  }
+  utl::info FLW 965 [format "%s: detailed route in %.1f min, %d nets with wires removed in all." \
+    $label [expr {([clock seconds] - $start) / 60.0}] $rerouted]
+}
+eco_route $before "ECO route"
+
+# HOLD, SETUP AND SLEW ON THE EXTRACTED ROUTE
+# Hold is judged only once the clock edits are routed and extracted: placement estimates of
+# the leaves that the edits touch put register clock pins up to 65 ps off the extraction on the
+# routed top. The repairs here cost a second detailed route, and their own nets are estimated
+# from placement.
+# Pin slew is repaired last, with the margins, so that no later edit slows a pin.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_route.spef
+write_spef $spef
+set routed [eco_state]
+eco_parasitics $spef $routed
+read_sdc $::env(MYSID_SDC)
+eco_parasitics $spef $routed
+report_slack "after the route, extracted"
+
+global_route -start_incremental
+eco_repair_setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Unchanged cells are locked, so the legaliser moves only the new and resized ones
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# New and resized cells keep a site free on each side, so that none blocks the only access
-# point of a neighbour's pin (the router stopped at DRT-1231 on a scan enable pin without it)
-set padded {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
-    lappend padded $inst
-  }
-}
-set padded [get_cells [lmap inst $padded {$inst getName}]]
-set_placement_padding -instances $padded -left 1 -right 1
-detailed_placement
-set_placement_padding -instances $padded -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    incr changed
-  }
-}
-
-# The incremental global route gives new guides to the nets that the ECO touched and keeps
-# every other net's guides from the routing stage. Every signal wire that has guides is then
-# rebuilt by the detailed router along them. Rerouting only the touched nets stopped three
-# times at DRT-1231, each on a scan enable pin beside a changed cell, since the router's new
-# pin access saw the old wires of untouched nets; a fresh global route instead lengthened
-# nets that the repairs had been judged on (an SRAM write-data net went from 28 to 51 fF).
-global_route -end_incremental
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-utl::info FLW 961 "ECO: $changed cells new, resized or moved; $rerouted nets rerouted along their guides."
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty dbProcessNode]} {
-  lappend route_args -db_process_node $::env(dbProcessNode)
-}
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  utl::error FLW 962 "The ECO left nets unrouted."
-}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+report_slack "after hold and slew repair"
+eco_route $routed "ECO repair route"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
