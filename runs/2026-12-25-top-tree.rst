@@ -158,6 +158,28 @@ flow's settings and read by ``estimate_parasitics -global_routing``). It reads
 and 166.9 ps at the tree stage. So the stock tree's port registers moved at
 global routing, and global routing is where a tree can be judged next.
 
+The same on ``spine6`` (``runs/excerpts/2026-12-25-top-tree-spine6-grt.txt``):
+the port registers hold, at 18.3 ps at SS and 12.1 ps at FF, but the spread
+grows to 155.3 ps at SS and 133.7 ps at FF, so the tree fails at global
+routing. The late registers are those of the clock gates' tap under tile 4,
+whose gates are the collector's pixel gates and the feeder's beat gates
+(620.8 to 727.0 ps at SS, against 544 to 606 at the tree stage). On the path
+to ``u_collector/g_pixel[29].pixel_value[28]``, from the tree stage to
+global routing:
+
+- the net from the tap's delay chain to the tap grew from 6.0 to 18.3 fF
+  (18.2 to 42.3 ps);
+- the builder's buffer that drives eight clock gates went from 34.6 to
+  51.8 fF, its slew from 64 to 95 ps, and the ``ICGx1`` gate's delay from
+  42.9 to 90.8 ps;
+- the gated tree's leaf net went from 9.8 to 26.3 fF, with 171 ps of slew
+  at the flop and 50.9 ps of wire delay (2.7 ps before).
+
+The tree stage's estimate thus misses how long the gated trees' nets route.
+Stronger clock gates than ``ICGx1``, gates placed among their registers, and
+fewer gates on one buffer are the next changes to try, judged at global
+routing.
+
 Costs and open points
 ---------------------
 
@@ -172,5 +194,7 @@ Costs and open points
 - The tree stage's repair inserted 6,777 hold buffers in ``spine6`` (6,840
   with the stock tree). Its worst slack in the flow's view is +0.7 ps setup
   and +16.6 ps hold (stock tree +9.0 and +16.2).
-- Routing has not yet been run on ``spine6``, so what routing does to its
-  arrivals is not known (see Routing).
+- ``spine6`` fails the report at global routing (see Routing), so by the
+  rule of ``make top-tree`` it is not a tree to route yet. The tree report
+  is run at the tree stage only; the global-routing reading above was made
+  by hand with the same report.

@@ -219,3 +219,43 @@ says so.
      - 0 (routing), drc passes
      - 101,004 (design area with the tiles and SRAMs)
      - :doc:`2026-12-25-make-signoff`
+   * - tile-place-rep1, tile-place-rep2
+     - ``mac_tile``
+     - placement twice at 8 threads from one floorplan; identical databases, equal to the 12-thread one
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-25-repeat`
+   * - top-cts-stock8
+     - ``mysid``
+     - the stock tree again at 8 threads from the placed top of ``make-signoff-b8c905b``; identical database; tree report: port registers 41.1 ps, spread 166.9 ps (SS)
+     - +9.0 (flow, SS)
+     -
+     - +16.2 (flow)
+     -
+     -
+     -
+     - :doc:`2026-12-25-top-tree`
+   * - top-tree-spine6
+     - ``mysid``
+     - the tree from the floorplan on the same placement; tree report passes: port registers 15.0/10.3 ps, spread 58.9/34.2 ps (SS/FF); at global routing the port registers hold (18.3/12.1 ps) and the spread does not (155.3/133.7 ps)
+     - +0.7 (flow, SS)
+     -
+     - +16.6 (flow)
+     - 0 (global route)
+     -
+     -
+     - :doc:`2026-12-25-top-tree`
+   * - eco-views
+     - ``mysid``
+     - flow, ECO and sign-off views of the databases of ``make-signoff-b8c905b``; SPEF read once a corner; the new ECO's full run stopped by the memory limit
+     - -11.63 (base, all three views, SS)
+     -
+     - -0.24 (base, all three views, FF)
+     -
+     -
+     -
+     - :doc:`2026-12-25-eco-views`

@@ -1,4 +1,5 @@
 import argparse
+import importlib.util
 import os
 import sys
 
@@ -14,48 +15,13 @@ def fail(message):
     sys.exit(1)
 
 
-def rect_of(box):
-    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-
-
-def via_rects(via, x, y, layer):
-    return [(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
-            for box in via.getBoxes() if box.getTechLayer() == layer]
-
-
-def layer_shapes(block, layer):
-    # Signal wires, supply wires and pins on one layer, each with its owner
-    found = []
-    for net in block.getNets():
-        wire = net.getWire()
-        if wire is not None:
-            paths = odb.dbWirePathItr()
-            paths.begin(wire)
-            path = odb.dbWirePath()
-            shape = odb.dbWirePathShape()
-            while paths.getNextPath(path):
-                while paths.getNextShape(shape):
-                    item = shape.shape
-                    if item.isVia():
-                        via = item.getTechVia() or item.getVia()
-                        x, y = item.getViaXY()
-                        found += [(net.getName(), rect) for rect in via_rects(via, x, y, layer)]
-                    elif item.getTechLayer() == layer:
-                        found.append((net.getName(), rect_of(item)))
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                if box.isVia():
-                    via = box.getTechVia() or box.getBlockVia()
-                    x, y = box.getViaXY()
-                    found += [(f"{net.getName()} (supply)", rect) for rect in via_rects(via, x, y, layer)]
-                elif box.getTechLayer() == layer:
-                    found.append((f"{net.getName()} (supply)", rect_of(box)))
-    for bterm in block.getBTerms():
-        for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                if box.getTechLayer() == layer:
-                    found.append((f"pin {bterm.getName()}", rect_of(box)))
-    return found
+# The routed shapes are read as the net-geometry check reads them
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+spec = importlib.util.spec_from_file_location("net_geometry", os.path.join(ROOT, "checks", "net_geometry", "check.py"))
+net_geometry = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(net_geometry)
+rect_of = net_geometry.rect_of
+layer_shapes = net_geometry.layer_shapes
 
 
 def master_shapes(inst, layer):

@@ -13,12 +13,17 @@ The design is **not signed off**. The tile `mac_tile` is routed to GDS and
 its full `signoff run` gives SIGNOFF PASS. The top `mysid` is routed to GDS,
 and its timing ECO (`make top-eco`) is routed to 0 violations on top of
 that; the ECO's database is the top's final one. `make signoff` has run end
-to end from a clean clone in 5 h 33 min (run `make-signoff-b8c905b`). Its
-top sign-off is not passed: 25 entries pass, drc, lvs and routing among
-them; setup misses by 57.8 ps on a stream input, port skew and the clock
-skew across tiles and top are over their limits, 11 pins are over the slew limit, and the
-verdict read FAIL only because a pending row outlived its miss (see Status
-and runs/2026-12-25-make-signoff.rst).
+to end from a clean clone in 5 h 33 min (run `make-signoff-b8c905b`), and
+its top sign-off did not pass: setup misses by 57.8 ps on a stream input,
+port skew and the clock skew across tiles and top are over their limits,
+and 11 pins are over the slew limit (runs/2026-12-25-make-signoff.rst).
+Since that run the top has a clock tree built from the floorplan, which
+passes the new tree-stage report on that run's placement (port registers
+within 15 ps of the mean, spread 58.9 ps at SS) but not yet at global
+routing (runs/2026-12-25-top-tree.rst); the tile's views show all 518
+reserved M6 tracks open and carry derated checks; the ECO, the constraints
+of `rst_n` in shift and the bench's reset tests have changed. None of this
+has yet been through a full `make signoff`.
 
 ![Routed mysid after the ECO, 884.5 x 215.7 um](runs/mysid_make_signoff_routed.png)
 
@@ -27,7 +32,8 @@ and runs/2026-12-25-make-signoff.rst).
 Figures from commit `cd77d1f` (RTL, unchanged since), `dee68a9` (tile GDS and
 sign-off), `e1d048c` (top placement) and `b8c905b` (`make signoff` from a
 clean clone, run `make-signoff-b8c905b`: the top's clock tree, route, ECO
-and GDS, both sign-offs and the own checks). Records are in
+and GDS, both sign-offs and the own checks). The bench, coverage and mutant
+figures come from commit `f64194f`. Records are in
 [runs/](runs/README.rst); the earlier ECO run `top-eco-3` (commit `3331993`)
 is in runs/2026-12-25-top-eco3.rst.
 
@@ -49,8 +55,8 @@ is in runs/2026-12-25-top-eco3.rst.
 | tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no wire on a reserved track (top after the ECO) | `make check-net_geometry` |
 | power, tile | | 11.32 mW at TT on the workload | tile sign-off |
 | power, top | | 127.3 mW at TT, the eight tiles' 11.32 mW each included | top sign-off, run `make-signoff-b8c905b` |
-| bench | every run passes | 10 of 10, on RTL and on the tile's netlists | `signoff run --only bench,gatesim` |
-| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `signoff run --only coverage` |
+| bench | every run passes | 12 of 12 on RTL; gate-level 24 of 24 on the top's netlists and 8 of 8 with the routed tile netlist, from random starts | `signoff run --only bench,gatesim`; `tests/gate_reset/run.sh` |
+| coverage | 90% lines and branches | 99.74% lines, 99.35% branches | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants` |
 | scan shift | every chain | tile: 4 chains of 1,471 flops pass; top: 9 chains, 56,655 flops with the tiles', pass (placed top) | `make check-scan-tile`, `make check-scan-top` |
 | four-state reset check | no unknown control output | passed; bad input caught | `tests/xcheck/` |
@@ -58,45 +64,60 @@ is in runs/2026-12-25-top-eco3.rst.
 
 ## Status
 
-Closed: the specification, interface and design-review table (doc/), the
-reference model and vectors (model/, tests/cases/), the full RTL of both
-levels (rtl/), the self-checking bench (tb/), both levels placed at 943 ps
-from committed files, the tile routed to GDS with its views (LEF, and
-Liberty for SS, TT and FF, each from a session of its own) and a passing full
-sign-off, the project's own checks (checks/), the CI below, and
-`make signoff`, which rebuilds both levels from a clean checkout and runs
-every sign-off and check (see Full build).
+Closed: the specification, interface, integration notes and design-review
+table (doc/), the reference model and vectors (model/, tests/cases/), the
+full RTL of both levels (rtl/), the self-checking bench (tb/) with resets at
+every cycle of each transfer between clocks and from random starts, both
+levels placed at 943 ps from committed files, the tile routed to GDS with
+its views and a passing full sign-off, the project's own checks (checks/),
+the CI below, `make signoff`, which rebuilds both levels from a clean
+checkout and runs every sign-off and check (see Full build), and
+`make views`, which writes the hand-off views of both levels with a
+manifest and reads each one back.
 
 RTL freeze: the RTL is frozen at commit `cd77d1f`. Later RTL changes need a
 reason from a report, a review or a failing test.
 
+Changed since `make-signoff-b8c905b`, each shown on that run's databases but
+not yet in a full run:
+- The top's clock tree is built from the floorplan: a spine along the
+  feeder band with taps for each column's flops and clock gates, local trees
+  from the builder, and taps and leaves brought into step by delay buffers.
+  `make top-tree` judges it flat before routing, and routing waits on it.
+  On the placement of `make-signoff-b8c905b` it passes (port registers 15.0
+  and 10.3 ps from the mean at SS and FF, spread 58.9 and 34.2 ps, against
+  41.1 and 166.9 ps at SS for the stock tree). At global routing the port
+  registers hold (18.3 ps) but the spread grows to 155.3 ps, from the
+  clock gates' trees under tile 4 (runs/2026-12-25-top-tree.rst).
+- `rst_n` is asynchronous in shift as in func; sign-off's slack on the
+  ECO's database then passes shift-mode hold (was -10.6 ps).
+- The tile's abstract LEF shows all 518 reserved M6 tracks open (8 before),
+  net geometry reads it, and the tile's Liberty views carry derated setup
+  and hold checks. With them the top reads FF hold into `u_tile3` at
+  -6.1 ps (flat timing -7.1 ps), which the next top build must repair.
+- The ECO estimates the nets it touches after each SPEF read, repairs hold,
+  setup and slew on its own extraction after routing, and reroutes only the
+  nets it touches; the final report reads its SPEF once a corner, which
+  brings the flow's FF hold within 2.4 ps of sign-off's
+  (runs/2026-12-25-eco-views.rst). The new ECO has not run to the end.
+- The flow's thread count is pinned at 8; placement and the tree repeat
+  exactly (runs/2026-12-25-repeat.rst).
+
 Open (each with its row in signoff/pending; figures from run
-`make-signoff-b8c905b`, runs/2026-12-25-make-signoff.rst):
+`make-signoff-b8c905b` unless stated):
 - The top's sign-off on the ECO's database: setup -57.8 ps at func/SS on 3
   endpoints, worst the input `s_axis_tdata[21]` to
-  `u_packer/head_data_q[21]`, whose path carries 11 hold cells; hold in
-  shift mode at SS -10.6 ps on `rst_n` to `u_core_reset/stage_q[0]/SI`;
-  port skew of `clk` 76.2 ps against 47.2 ps, 53 of 141 port registers
-  over; 11 pins over the slew limit at SS (worst 341.6 ps). Clock-pin slew
-  and capacitance now pass, and so do 25 entries, drc, lvs and routing
-  among them. The cause found: this run's clock tree clocks the packer's
-  port registers up to 113 ps behind the registers' mean (on the routed
-  base, before the ECO), so input hold calls for hold cells on the stream
-  inputs, which cost setup; the ECO also read hold after its clock edits
-  far worse than sign-off does (-81.1 ps against +135.7 ps) and added hold
-  buffers against that view.
+  `u_packer/head_data_q[21]`, whose path carries 11 hold cells; port skew
+  of `clk` 76.2 ps against 47.2 ps, 53 of 141 port registers over; 11 pins
+  over the slew limit at SS (worst 341.6 ps). The cause found: the stock
+  tree clocked the packer's port registers up to 113 ps behind the
+  registers' mean, so input hold called for hold cells on the stream
+  inputs, which cost setup.
 - Own checks on the top after the ECO: clock skew 130.6 ps at SS against
   100 ps; flat timing misses slow setup by 96.0 ps on the same input path
   and fast hold by 7.1 ps between `u_feeder/u_slice3` and `u_tile3`. Net
   geometry, SLVT share, IR drop and the top's scan chains pass.
-- Not yet found: why this run's tree differs so from that of `top-eco-3`
-  (setup -9.2 ps, port and clock skew within their limits), whose ECO had no
-  clones, placement estimates or second reading of the constraints; the floorplan's new M6
-  blockages are the only input that changed before the tree.
-- The tile's abstract LEF blocks M6 over the whole array in one
-  obstruction, so 510 of its 518 reserved M6 tracks do not show open to
-  the SoC, as the plan says they should; the tile's own database keeps
-  them free (runs/2026-12-25-top-eco3.rst).
+- The new tree's spread at global routing (above).
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar.
