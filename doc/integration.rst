@@ -248,14 +248,16 @@ any wire, via, supply shape or pin on one of them, in the tile and over each
 tile in the top. On the ECO database it passed, with no shape on any of the
 518 tracks over the eight tiles (67,099 M6 shapes).
 
-What the SoC sees is the LEF, and no check reads a LEF yet. A track shows
-open in a LEF when no M6 OBS or PIN rectangle overlaps its centre line
-widened by 0.016 um on either side, over the tile row. Counted that way, the
-tile's LEF of this run (identical to that of the incremental build) shows 8
-of the 518 open, because ``write_abstract_lef`` merged the tile's M6 shapes
-into obstructions that cover the other 510. The block's own LEF must be counted
-the same way when ``make views`` writes it. Until it shows all 518 open, the
-SoC cannot route on these tracks from the abstract.
+What the SoC sees is the LEF. A track shows open in a LEF when no M6 OBS or
+PIN rectangle overlaps its centre line widened by 0.016 um on either side,
+over the tile row. The tile's LEF of run ``make-signoff-b8c905b`` showed 8
+of the 518 open, because ``write_abstract_lef`` had merged the tile's M6
+shapes into obstructions over the other 510. The tile's abstract now writes
+M6 in detail, which a trial on that run's tile database counted at 518 of
+518 open, and the net-geometry check reads the tile's LEF and fails on a
+hidden track. The top's LEF from ``make views`` shows all 518 open over the
+tile row (counted by ``flow/views/abstract_lef.py`` and again by a session
+that reads the finished LEF).
 
 Beyond the tile row the tracks are not reserved. We read the M6 shapes of
 the ECO database on the same tracks in the 24 um west margin and the 4 um
@@ -466,52 +468,51 @@ buffers and clock clones, has not been shifted.
 Hand-off views
 --------------
 
-``make views`` will write the views below into ``build/views/``. The target
-is not in the repository yet, so none of the figures in these notes comes
-from it.
-Each figure that the views carry will be named with the run that makes
-them.
+``make views`` writes the views below into ``build/views/`` from the final
+databases (the tile's routed one and the top's after its timing ECO), reads
+each one back with the tool that will use it, and then lists them with
+their SHA-256, the commit and the run in ``build/views/manifest.json``
+(``flow/views/README.md``). ``make signoff`` writes them once both levels
+are built. No view is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
-     - what exists today
-   * - GDS
-     - the block's layout with the tile's merged in (the SRAMs have no
-       layout)
-     - ``build/mysid/results/asap7/mysid/eco/6_final.gds``
-   * - LEF
-     - the block's abstract, pins on M4, M5 and M9, the 518 reserved M6
-       tracks open
-     - the tile's only (``build/mac_tile/final/mac_tile.lef``), with 8 of
-       the 518 tracks open
-   * - Liberty SS, TT, FF
-     - the block's timing model at each corner
-     - the tile's only (``mac_tile_ss.lib``, ``mac_tile_tt.lib`` and
-       ``mac_tile_ff.lib`` in ``build/mac_tile/final/``)
-   * - netlists
-     - the block's, with the tiles as ``mac_tile`` instances, and the tile's
-     - ``6_final.v`` beside the top's GDS, ``build/mac_tile/final/mac_tile.v``
-   * - SPEF SS, TT, FF
-     - parasitics of the block and of the tile at each corner
-     - one SPEF a level from the flow's extraction (``6_final.spef`` beside
-       the top's GDS, ``build/mac_tile/final/mac_tile.spef``)
-   * - SDC, func and shift
-     - the two modes, written out from a timing session
-     - ``constraints/mysid_func.sdc`` and ``constraints/mysid_shift.sdc``
-   * - manifest
-     - every file with its checksum, and the commit and run that made it
-     - none
+     - ``mac_tile/``
+     - ``mysid/``
+   * - layout
+     - ``mac_tile.gds``
+     - ``mysid.gds``, with the tiles merged (the SRAMs have no layout)
+   * - abstract
+     - ``mac_tile.lef``
+     - ``mysid.lef``, with the 518 reserved M6 tracks over the tile row open
+   * - timing model
+     - ``mac_tile_ss.lib``, ``_tt``, ``_ff``
+     - ``mysid_ss.lib``, ``_tt``, ``_ff``
+   * - netlist
+     - ``mac_tile.v``
+     - ``mysid.v``, and ``mysid_physical.v`` with taps, fill and supply pins
+       for LVS
+   * - parasitics
+     - ``mac_tile_slow.spef``, ``_typical``, ``_fast``
+     - ``mysid_slow.spef``, ``_typical``, ``_fast``
+   * - constraints
+     - ``mac_tile_func.sdc``, ``mac_tile_shift.sdc``
+     - ``mysid_func.sdc``, ``mysid_shift.sdc``
 
 ASAP7 has a single set of extraction rules, so the three SPEF views carry
-the same RC (sign-off read 155.9 pF of wire capacitance at every corner).
-The committed mode files source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival`` and find the crossing registers by searching the
-netlist, so they read only in OpenROAD or OpenSTA with that file present.
-The SDC views must therefore be written out with the reference pins and
-register lists resolved to names.
+the same RC. The committed mode files source the sign-off command's
+``sdc.tcl`` for ``at_mean_arrival`` and find the crossing registers by
+searching the netlist, so the SDC views are written by ``write_sdc`` at SS
+with the reference pins and register lists resolved to names. The timing
+models are written one corner a session, from constraints without
+``set_driving_cell``. The tile's carry setup and hold checks measured with
+the 5% derates; the top's carry ``write_timing_model``'s nominal checks.
+
+A trial of the target on the databases of ``make-signoff-b8c905b`` wrote
+23 views in 10 min 38 s and read every one back; at SS the top's netlist and
+SPEF gave -57.8 ps of setup, as sign-off does on that database.
 
 Estimates
 ---------
@@ -547,4 +548,4 @@ open and touches integration:
   between ``u_feeder/u_slice3`` and ``u_tile3`` (own checks)
 - the tile's LEF, which shows 510 of the 518 reserved M6 tracks blocked
   (Reserved M6 tracks)
-- the views, which are not written yet (Hand-off views)
+- the views of a signed-off database (Hand-off views)

@@ -83,6 +83,18 @@ Runs
      - 15.0 / 10.3
      - 58.9 / 34.2
      - 583.7
+   * - ``top-tree-spine7``
+     - ``spine6`` with ``ICGx3`` for every clock gate and the builder's
+       clusters at 12 sinks and 30 um
+     - 20.0 / 10.7
+     - 153.4 / 85.7
+     - 576.9
+   * - ``top-tree-spine8``
+     - ``spine6`` with ``ICGx3``, the columns cut at each SRAM below the
+       SRAMs' top edge (35 taps), and ``-obstruction_aware``
+     - stopped before the report
+     -
+     - 724 (stage's own timer)
 
 The same report on the routed base of ``make-signoff-b8c905b``, with its
 extracted SPEF, reads 112.8 ps for the port registers at SS (sign-off's port
@@ -176,9 +188,22 @@ global routing:
   at the flop and 50.9 ps of wire delay (2.7 ps before).
 
 The tree stage's estimate thus misses how long the gated trees' nets route.
-Stronger clock gates than ``ICGx1``, gates placed among their registers, and
-fewer gates on one buffer are the next changes to try, judged at global
-routing.
+The leaf net above holds six flops on both sides of ``u_sram_x2`` (x 478.6
+to 502.7 um, with the SRAM from 483.3 to 500.0 um), so its route goes over
+or round the SRAM: 30 um of half-perimeter became about 150 um of wire. The
+clock gates' buffer likewise drives gates from x 480.7 to 541.1 um across
+two SRAMs.
+
+Two attempts followed, both judged first at the tree stage:
+
+- ``spine7`` gave every clock gate ``ICGx3`` and made the builder's clusters
+  smaller (12 sinks, 30 um). It took 2,895 trim buffers and its spread at the
+  tree stage grew to 153.4 ps, so it was dropped.
+- ``spine8`` cut each column at the SRAMs below their top edge, so that no
+  local tree spans an SRAM, and set ``-obstruction_aware``. With 35 taps on
+  shared spine wires the taps did not come into step in four rounds (563 to
+  687 ps), the registers ended at 724 ps and 4,989 trim buffers were added.
+  It was stopped before its report.
 
 Costs and open points
 ---------------------
