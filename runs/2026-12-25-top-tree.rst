@@ -83,6 +83,12 @@ Runs
      - 15.0 / 10.3
      - 58.9 / 34.2
      - 583.7
+   * - ``top-tree-spine10``
+     - ``spine6`` with each net of the builder's trees cut at the SRAMs
+       below their top edge, a copy of the driver for each part
+     - 12.3 / 11.3
+     - 49.4 / 40.1
+     - 629.4
    * - ``top-tree-spine7``
      - ``spine6`` with ``ICGx3`` for every clock gate and the builder's
        clusters at 12 sinks and 30 um
@@ -128,7 +134,7 @@ What each step found
   60 um edge, which made the tiles' registers read 12 ps later than their
   Liberty insertion delay; with a buffer at each pin that difference is gone.
 
-Per unit at the tree stage of ``spine6`` (``runs/excerpts/2026-12-25-top-tree-spine6.txt``):
+Per unit at the tree stage of ``spine10`` (``runs/excerpts/2026-12-25-top-tree-spine10.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -137,26 +143,26 @@ Per unit at the tree stage of ``spine6`` (``runs/excerpts/2026-12-25-top-tree-sp
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - ``u_packer``
-     - 563.3 / 589.9 / 600.3
-     - 368.0 / 382.2 / 387.9
+     - 621.3 / 634.5 / 642.6
+     - 394.8 / 410.1 / 413.3
    * - ``u_collector``
-     - 562.5 / 581.9 / 606.0
-     - 358.4 / 371.9 / 392.4
+     - 609.7 / 625.5 / 641.7
+     - 382.2 / 395.8 / 412.8
    * - ``u_feeder``
-     - 554.8 / 579.6 / 596.6
-     - 365.8 / 377.7 / 392.3
+     - 618.6 / 629.3 / 641.6
+     - 391.2 / 401.1 / 412.5
    * - ``u_output/u_scaler``
-     - 564.2 / 577.3 / 595.8
-     - 359.0 / 373.8 / 386.1
+     - 618.8 / 628.5 / 647.6
+     - 391.6 / 400.5 / 421.0
    * - ``u_settings``
-     - 571.8 / 586.5 / 596.1
-     - 367.9 / 378.5 / 384.0
+     - 624.1 / 634.2 / 644.4
+     - 396.9 / 405.5 / 411.7
    * - ``u_tile0`` to ``u_tile7``
-     - 562.2 / 584.9 to 586.7 / 610.7
-     - 360.1 / 377.0 to 378.6 / 392.6
+     - 610.6 / 633.3 to 635.1 / 659.1
+     - 389.8 / 406.7 to 408.3 / 422.2
    * - SRAM clock pins (not counted)
-     - 547.5 / 597.1 / 647.4
-     - 320.4 / 352.4 / 383.7
+     - 547.5 / 594.9 / 636.8
+     - 320.4 / 351.4 / 379.0
 
 Routing
 -------
@@ -204,22 +210,41 @@ Two attempts followed, both judged first at the tree stage:
   shared spine wires the taps did not come into step in four rounds (563 to
   687 ps), the registers ended at 724 ps and 4,989 trim buffers were added.
   It was stopped before its report.
+- ``spine9`` was ``spine6`` with ``-obstruction_aware`` alone. Its tree and
+  its global route came out exactly as ``spine6``'s (155.3 ps of spread), so
+  the option changes nothing here.
+- ``spine10`` leaves the builder's clusters as they are and cuts each of its
+  nets at the SRAMs afterwards: below the SRAMs' top edge, the sinks of a net
+  on another side of an SRAM than its driver move to a copy of the driver,
+  placed at their centre and fed from the driver's input. 130 nets were cut,
+  with 145 copies. It passes the report at the tree stage (port registers
+  12.3 and 11.3 ps, spread 49.4 and 40.1 ps at SS and FF), and at global
+  routing (``runs/excerpts/2026-12-25-top-tree-spine10-grt.txt``) the spread
+  is 85.5 ps at SS and 74.0 ps at FF, against 155.3 and 133.7 ps for
+  ``spine6``. The port registers, though, move to 44.5 ps at SS and 41.5 ps
+  at FF, within sign-off's 47.2 ps but over the report's 30 ps: the packer's
+  latest registers reach 707.3 ps against a mean of 655.7 ps. It costs
+  latency (629 ps at SS at the tree stage), 3,551 trim buffers, and setup:
+  the tree stage's own worst slack is -17.6 ps (+0.7 ps for ``spine6``).
+  ``spine10`` is the committed tree.
 
 Costs and open points
 ---------------------
 
-- Latency is higher, not lower: the top registers' mean is 585 ps at SS
-  against 546 ps. The tiles' trunk sets it. From the split to a tile's pin it
+- Latency is higher, not lower: the top registers' mean is 629 ps at SS in
+  ``spine10`` (585 ps in ``spine6``) against 546 ps. The tiles' trunk sets it. From the split to a tile's pin it
   takes about 300 ps on M5, so the registers must wait that long plus the
   tile's insertion delay (257 ps in its Liberty).
-- The tree of ``spine6`` has 2,514 clock buffers against 909, of which 1,436
-  are trim buffers and 75 are tap delay buffers.
+- The tree of ``spine10`` has 4,784 clock buffers against 909, of which
+  3,551 are trim buffers, 80 tap delay buffers and 145 copies of the
+  builder's buffers (``spine6``: 2,514, with 1,436 trim buffers).
 - In ``spine6`` the tiles' registers read 2 ps from the top's mean at SS
   (585 against 583.7 ps) and 2 ps at FF.
 - The tree stage's repair inserted 6,777 hold buffers in ``spine6`` (6,840
   with the stock tree). Its worst slack in the flow's view is +0.7 ps setup
   and +16.6 ps hold (stock tree +9.0 and +16.2).
-- ``spine6`` fails the report at global routing (see Routing), so by the
-  rule of ``make top-tree`` it is not a tree to route yet. The tree report
-  is run at the tree stage only; the global-routing reading above was made
-  by hand with the same report.
+- At global routing ``spine10`` misses the report's 30 ps at the port
+  registers (44.5 ps), and ``spine6`` misses its 80 ps of spread (155.3 ps).
+  The tree report is run at the tree stage only; the global-routing
+  readings were made by hand with the same report, and no tree from the
+  floorplan has yet been routed in detail.

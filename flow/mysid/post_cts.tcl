@@ -77,6 +77,93 @@ proc mean_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}[lmap pin $pins {pin_arrival $pin}]] / double([llength $pins])}]
 }
 
+# CLOCK NETS OFF THE SRAMS
+# The builder clusters sinks without regard to the SRAMs, which stand 84 um tall between the
+# logic. A net with sinks on both sides of one routes over or round it: at global routing a
+# leaf of 30 um half-perimeter became 150 um of wire. Below the SRAMs' top edge each net of the
+# builder's tree is cut at the SRAMs, and each part beyond the driver's own gets a copy of the
+# driver at its sinks' centre, fed from the driver's input.
+set ::sram_centres {}
+set ::sram_top 0
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend ::sram_centres [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set ::sram_top [expr {max($::sram_top, [$box yMax])}]
+  }
+}
+set ::sram_centres [lsort -real $::sram_centres]
+
+proc sram_channel {x y} {
+  if {$y >= $::sram_top} {
+    return band
+  }
+  set channel 0
+  while {$channel < [llength $::sram_centres] && $x > [lindex $::sram_centres $channel]} {
+    incr channel
+  }
+  return $channel
+}
+
+set split_nets 0
+set split_copies 0
+set nets [list [[$block findBTerm clk] getNet]]
+set seen [dict create]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    set groups [dict create]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set inst [$sink getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      } elseif {[string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+      lassign [$sink getAvgXY] found x y
+      dict lappend groups [sram_channel $x $y] [list $sink $x $y]
+    }
+    if {$driver eq "NULL" || [dict size $groups] < 2} continue
+    set source [$driver getInst]
+    if {[string match mysid_* [$source getName]] || ![string match BUF* [[$source getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found x y
+    set home [sram_channel $x $y]
+    set input [[$source findITerm A] getNet]
+    dict for {channel sinks} $groups {
+      if {$channel eq $home} continue
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks])}]
+      set name clkbuf_split_[incr split_copies]
+      set copy [odb::dbInst_create $block [$source getMaster] $name]
+      $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+      $copy setPlacementStatus PLACED
+      set part [odb::dbNet_create $block ${name}_net]
+      $part setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $part
+      foreach sink $sinks {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $part
+      }
+    }
+    incr split_nets
+  }
+  set nets $next
+}
+estimate_parasitics -placement
+utl::info FLW 957 "$split_nets clock nets cut at the SRAMs, with $split_copies driver copies."
+
 # Delay buffers that trunk_delay put in front of pin
 proc chain_length {pin prefix} {
   set count 0
