@@ -259,3 +259,13 @@ says so.
      -
      -
      - :doc:`2026-12-25-eco-views`
+   * - top-tree-spine10
+     - ``mysid``
+     - ``spine6`` with the builder's nets cut at the SRAMs; tree report passes: port registers 12.3/11.3 ps, spread 49.4/40.1 ps (SS/FF); at global routing port registers 44.5/41.5 ps, spread 85.5/74.0 ps
+     - -17.6 (flow, SS)
+     -
+     - +19.7 (flow)
+     - 0 (global route)
+     -
+     -
+     - :doc:`2026-12-25-top-tree`

@@ -19,8 +19,9 @@ port skew and the clock skew across tiles and top are over their limits,
 and 11 pins are over the slew limit (runs/2026-12-25-make-signoff.rst).
 Since that run the top has a clock tree built from the floorplan, which
 passes the new tree-stage report on that run's placement (port registers
-within 15 ps of the mean, spread 58.9 ps at SS) but not yet at global
-routing (runs/2026-12-25-top-tree.rst); the tile's views show all 518
+within 12.3 ps of the mean, spread 49.4 ps at SS) and at global routing
+keeps the spread at 85.5 ps but lets the port registers reach 44.5 ps
+(runs/2026-12-25-top-tree.rst); the tile's views show all 518
 reserved M6 tracks open and carry derated checks; the ECO, the constraints
 of `rst_n` in shift and the bench's reset tests have changed. None of this
 has yet been through a full `make signoff`.
@@ -84,11 +85,14 @@ not yet in a full run:
   feeder band with taps for each column's flops and clock gates, local trees
   from the builder, and taps and leaves brought into step by delay buffers.
   `make top-tree` judges it flat before routing, and routing waits on it.
-  On the placement of `make-signoff-b8c905b` it passes (port registers 15.0
-  and 10.3 ps from the mean at SS and FF, spread 58.9 and 34.2 ps, against
-  41.1 and 166.9 ps at SS for the stock tree). At global routing the port
-  registers hold (18.3 ps) but the spread grows to 155.3 ps, from the
-  clock gates' trees under tile 4 (runs/2026-12-25-top-tree.rst).
+  Below the SRAMs' top edge, the builder's nets are cut at each SRAM. On
+  the placement of `make-signoff-b8c905b` it passes (port registers 12.3
+  and 11.3 ps from the mean at SS and FF, spread 49.4 and 40.1 ps, against
+  41.1 and 166.9 ps at SS for the stock tree). At global routing the spread
+  stays at 85.5 ps, but the port registers reach 44.5 ps, within sign-off's
+  47.2 ps and over the report's 30 ps. It costs 45 ps more latency than the
+  stock tree's 546 ps beyond the tiles' trunk, 3,551 trim buffers and 18 ps
+  of the tree stage's setup slack (runs/2026-12-25-top-tree.rst).
 - `rst_n` is asynchronous in shift as in func; sign-off's slack on the
   ECO's database then passes shift-mode hold (was -10.6 ps).
 - The tile's abstract LEF shows all 518 reserved M6 tracks open (8 before),
@@ -117,7 +121,8 @@ Open (each with its row in signoff/pending; figures from run
   100 ps; flat timing misses slow setup by 96.0 ps on the same input path
   and fast hold by 7.1 ps between `u_feeder/u_slice3` and `u_tile3`. Net
   geometry, SLVT share, IR drop and the top's scan chains pass.
-- The new tree's spread at global routing (above).
+- The new tree at global routing: port registers 44.5 ps against the
+  report's 30 ps; no tree from the floorplan has been routed in detail.
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar.
