@@ -90,9 +90,9 @@ not yet in a full run:
   and 11.3 ps from the mean at SS and FF, spread 49.4 and 40.1 ps, against
   41.1 and 166.9 ps at SS for the stock tree). At global routing the spread
   stays at 85.5 ps, but the port registers reach 44.5 ps, within sign-off's
-  47.2 ps and over the report's 30 ps. It costs 45 ps more latency than the
-  stock tree's 546 ps beyond the tiles' trunk, 3,551 trim buffers and 18 ps
-  of the tree stage's setup slack (runs/2026-12-25-top-tree.rst).
+  47.2 ps and over the report's 30 ps. Its registers' mean is 629 ps at SS,
+  against 546 ps with the stock tree, and it costs 3,551 trim buffers and
+  18 ps of the tree stage's setup slack (runs/2026-12-25-top-tree.rst).
 - `rst_n` is asynchronous in shift as in func; sign-off's slack on the
   ECO's database then passes shift-mode hold (was -10.6 ps).
 - The tile's abstract LEF shows all 518 reserved M6 tracks open (8 before),
