@@ -176,6 +176,33 @@ flow's settings and read by ``estimate_parasitics -global_routing``). It reads
 and 166.9 ps at the tree stage. So the stock tree's port registers moved at
 global routing, and global routing is where a tree can be judged next.
 
+One tree of this kind was routed in detail: ``spine4`` (run
+``top-route-spine4``), through the flow's global-routing stage with its
+repairs (53 minutes) and detailed routing at 8 threads (1 h 49 min, peak
+25.2 GB, 0 violations), then extracted with the flow's rules. The report
+reads (``runs/excerpts/2026-12-25-top-tree-spine4-routed.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``spine4``
+     - port registers (ps, SS / FF)
+     - spread (ps, SS / FF)
+   * - tree stage
+     - 15.0 / 10.6
+     - 66.0 / 44.1
+   * - global routing, after the stage's repairs
+     - 34.7 / 25.3
+     - 150.2 / 132.3
+   * - routed and extracted
+     - 24.8 / 15.6
+     - 153.2 / 128.6
+
+So the port registers stay within 25 ps of the mean through routing (113 ps
+with the stock tree), and global routing foretold the routed spread within
+4 ps. Its tree stage had not yet held the hand-built buffers (the stage's
+repair had moved the spine), and its nets were not cut at the SRAMs.
+
 The same on ``spine6`` (``runs/excerpts/2026-12-25-top-tree-spine6-grt.txt``):
 the port registers hold, at 18.3 ps at SS and 12.1 ps at FF, but the spread
 grows to 155.3 ps at SS and 133.7 ps at FF, so the tree fails at global
@@ -246,5 +273,5 @@ Costs and open points
 - At global routing ``spine10`` misses the report's 30 ps at the port
   registers (44.5 ps), and ``spine6`` misses its 80 ps of spread (155.3 ps).
   The tree report is run at the tree stage only; the global-routing
-  readings were made by hand with the same report, and no tree from the
-  floorplan has yet been routed in detail.
+  readings were made by hand with the same report. Of the trees from the
+  floorplan only ``spine4`` has been routed in detail, and ``spine10`` not.

@@ -269,3 +269,13 @@ says so.
      -
      -
      - :doc:`2026-12-25-top-tree`
+   * - top-route-spine4
+     - ``mysid``
+     - tree ``spine4`` through global routing with repairs (53 min) and detailed routing at 8 threads (1 h 49 min, 25.2 GB), extracted; tree report: port registers 24.8/15.6 ps, spread 153.2/128.6 ps (SS/FF)
+     - -16.2 (flow, after global routing)
+     -
+     - +20.0 (flow, after global routing)
+     - 0
+     - 0 (routing)
+     -
+     - :doc:`2026-12-25-top-tree`

@@ -122,7 +122,10 @@ Open (each with its row in signoff/pending; figures from run
   and fast hold by 7.1 ps between `u_feeder/u_slice3` and `u_tile3`. Net
   geometry, SLVT share, IR drop and the top's scan chains pass.
 - The new tree at global routing: port registers 44.5 ps against the
-  report's 30 ps; no tree from the floorplan has been routed in detail.
+  report's 30 ps. An earlier version without the cut at the SRAMs, routed
+  in detail, kept its port registers within 24.8 ps but spread over
+  153.2 ps (run `top-route-spine4`); the committed one has not been routed
+  in detail.
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar.
