@@ -36,6 +36,21 @@ proc midway_ratio {pins} {
   return [expr {(1.0 + $early / $late) / 2.0}]
 }
 
+# The clock net that a buffer, inverter, delay cell or clock gate drives on from its input
+# sink, or none
+proc clock_onward {sink} {
+  set inst [$sink getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB|INV)} $master]} {
+    set output [[$inst findITerm Y] getNet]
+  } elseif {[string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK"} {
+    set output [[$inst findITerm GCLK] getNet]
+  } else {
+    return ""
+  }
+  return [expr {$output eq "NULL" ? "" : $output}]
+}
+
 # Register clock pins below a clock net, through buffers, inverters, delay cells and clock
 # gates; with macros set, the SRAMs' clock pins too
 proc clock_registers {net {macros 0}} {
@@ -55,16 +70,8 @@ proc clock_registers {net {macros 0}} {
           lappend registers [$inst getName]/CLK
         } elseif {$macros && [string match fakeram* $master]} {
           lappend registers [$inst getName]/[[$sink getMTerm] getName]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
-          }
-        } elseif {[string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK"} {
-          set output [[$inst findITerm GCLK] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
-          }
+        } elseif {[set output [clock_onward $sink]] ne ""} {
+          lappend next $output
         }
       }
     }
@@ -118,18 +125,8 @@ while {[llength $nets]} {
     set groups [dict create]
     foreach sink [$net getITerms] {
       if {![$sink isInputSignal]} continue
-      set inst [$sink getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend next $output
-        }
-      } elseif {[string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK"} {
-        set output [[$inst findITerm GCLK] getNet]
-        if {$output ne "NULL"} {
-          lappend next $output
-        }
+      if {[set output [clock_onward $sink]] ne ""} {
+        lappend next $output
       }
       lassign [$sink getAvgXY] found x y
       dict lappend groups [sram_channel $x $y] [list $sink $x $y]
