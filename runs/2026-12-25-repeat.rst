@@ -38,6 +38,11 @@ placed top of ``make-signoff-b8c905b`` with that run's scripts. Its
 ``4_cts.odb`` has the MD5 ``7041dd9271dc797c5420879053d61967``, the same as
 the 12-thread tree of ``make-signoff-b8c905b``, in 5 min 33 s.
 
+The tree built from the floorplan repeated as well: ``do-cts`` run again
+with the stage's scripts refactored (commit ``0a61883``, no change of
+behaviour intended) gave the same ``4_cts.odb`` as run ``top-tree-spine10``
+(MD5 ``3fd127042ce0abdf298f1895e1cbff96``).
+
 So the tile's placement and the top's tree repeat exactly, and neither
 depends on the thread count between 8 and 12. The top's placement was not
 run again, so that the tree of ``top-eco-3`` (8 threads) differs from that of
