@@ -34,7 +34,9 @@ Figures from commit `cd77d1f` (RTL, unchanged since), `dee68a9` (tile GDS and
 sign-off), `e1d048c` (top placement) and `b8c905b` (`make signoff` from a
 clean clone, run `make-signoff-b8c905b`: the top's clock tree, route, ECO
 and GDS, both sign-offs and the own checks). The bench, coverage and mutant
-figures come from commit `f64194f`. Records are in
+figures come from commit `f64194f`; the new clock tree's from commit
+`394e6f2` (run `top-tree-spine10`) and `62d3da7` (run `top-route-spine4`),
+both on the placed top of `make-signoff-b8c905b`. Records are in
 [runs/](runs/README.rst); the earlier ECO run `top-eco-3` (commit `3331993`)
 is in runs/2026-12-25-top-eco3.rst.
 
