@@ -131,7 +131,8 @@ TILE_VIEW = $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/mac_tile/abstract.tcl) \
 
 $(TILE_STAMPS)/abstract.key: $(TILE_STAMPS)/final.done FORCE
 	$(STAGE_KEY) $@ $(TILE_COMMON) --sections DESIGN LIBRARIES ABSTRACT \
-	  --files flow/mac_tile/abstract.tcl constraints/mac_tile.sdc --after $(TILE_STAMPS)/final.done
+	  --files flow/mac_tile/abstract.tcl flow/common/derated_checks.tcl constraints/mac_tile.sdc \
+	  --after $(TILE_STAMPS)/final.done
 
 $(TILE_STAMPS)/abstract.done: $(TILE_STAMPS)/abstract.key
 	$(TILE_VIEW) RUN_LOG_NAME_STEM=7_lef TILE_VIEW=lef

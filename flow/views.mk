@@ -158,7 +158,7 @@ $(VIEWS_STAMPS)/top_model_sdc.done: $(VIEWS_STAMPS)/top_model_sdc.key
 # Timing models, one corner a session, each with its corner's extraction and tile view
 $(VIEWS_TOP_LIB:=.key): $(VIEWS_STAMPS)/top_lib_%.key: $(VIEWS_STAMPS)/top_spef_%.done \
                                                     $(VIEWS_STAMPS)/top_model_sdc.done $(VIEWS_TILE_COPIES) FORCE
-	$(VIEWS_KEY) $@ --files flow/views/timing_model.tcl flow/views/liberty.tcl \
+	$(VIEWS_KEY) $@ --files flow/views/timing_model.tcl flow/views/liberty.tcl flow/common/derated_checks.tcl \
 	  $(VIEWS_TILE)/mac_tile_$(call views_suffix,$*).lib \
 	  --after $(VIEWS_TOP_DONE) $(VIEWS_STAMPS)/top_spef_$*.done $(VIEWS_STAMPS)/top_model_sdc.done \
 	  --values $(VIEWS_TOOLS) corner=$*

@@ -5,6 +5,7 @@ file mkdir $views
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] .. common derated_checks.tcl]
 read_db $::env(RESULTS_DIR)/$::env(TILE_VIEW_ODB)
 
 if {$::env(TILE_VIEW) eq "lef"} {
@@ -91,70 +92,7 @@ if {$::env(TILE_VIEW) eq "lef"} {
   write_timing_model -scene $::env(CORNERS) $nominal
 
   # DERATED CHECKS
-  # write_timing_model sets the SDC's derates aside, so its setup and hold
-  # arcs take the tile's clock tree and input paths at nominal delay. The top
-  # derates the model's delay arcs but not its checks, which at FF left hold
-  # into the tile 10 ps better than flat timing. Each input's checks are
-  # therefore measured again with the derates and written over the nominal
-  # ones. Input delays that name a reference pin can't be unset, so a virtual
-  # clock launches every input ten periods out, which makes its paths the
-  # worst ones from each input. Paths to outputs have no check in the model.
-  set clock [get_clocks clk]
-  set period [get_property $clock period]
-  set offset [expr {10 * $period}]
-  set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-  create_clock -name model_inputs -period $period
-  set_input_delay -max $offset -clock [get_clocks model_inputs] -add_delay $inputs
-  set_input_delay -min [expr {-$offset}] -clock [get_clocks model_inputs] -add_delay $inputs
-  set_false_path -from [get_clocks model_inputs] -to [all_outputs]
-  set_clock_uncertainty 0.0 $clock
-  set margins {}
-  set measured 0
-  foreach port $inputs {
-    foreach edge {rise fall} {
-      foreach delay {min max} {
-        set paths [find_timing_paths -path_delay $delay -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $paths]} {
-          set slack [get_property [lindex $paths 0] slack]
-          set margin [expr {$delay eq "min" ? -$offset - $slack : $period - $offset - $slack}]
-          dict set margins [get_full_name $port] $edge $delay $margin
-          incr measured
-        }
-      }
-    }
-  }
-
-  # The nominal model's checks, each with its measured margin
-  set stream [open $nominal]
-  set lib [open $views/mac_tile_$::env(TILE_LIB_SUFFIX).lib w]
-  set pin ""
-  set check ""
-  set edge ""
-  set replaced 0
-  set largest 0.0
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*pin\("(.*)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
-      set check ""
-    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> type]} {
-      set check [dict get {setup max hold min} $type]
-    } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
-    } elseif {$check ne "" && $edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head value tail]} {
-      if {![dict exists $margins $pin $edge $check]} {
-        utl::error FLW 993 "No derated margin for the $check check of $pin ($edge)."
-      }
-      set margin [dict get $margins $pin $edge $check]
-      set largest [expr {max($largest, abs($margin - $value))}]
-      set line [format "%s%.5f%s" $head $margin $tail]
-      set edge ""
-      incr replaced
-    }
-    puts $lib $line
-  }
-  close $stream
-  close $lib
-  if {$replaced != $measured} {
-    utl::error FLW 994 "$replaced checks in the model against $measured derated margins."
-  }
-  file delete $nominal
-  utl::info FLW 995 [format "%d setup and hold checks derated, the largest by %.1f ps." $replaced $largest]
+  # The top derates the model's delay arcs but not its checks, which at FF
+  # left hold into the tile 10 ps better than flat timing.
+  write_derated_model $nominal $views/mac_tile_$::env(TILE_LIB_SUFFIX).lib clk
 }

@@ -34,7 +34,11 @@ The top's timing models are written one corner a session, each with its
 corner's parasitics and tile model. They come from the flow's own setting of
 the constraints (functional clocks, scan and test controls free), as the tile's
 do, without `set_driving_cell`, which `write_timing_model` would count into
-every arc.
+every arc. `write_timing_model` also sets the derates aside, so each input's
+setup and hold checks are measured again with them against the clock the check
+is on, and the measured margins replace the nominal ones, as in the tile's
+views (`flow/common/derated_checks.tcl`). The session fails when a check in the
+model has no measured margin.
 
 `mysid_physical.v` holds every instance, taps, fill and decap included, with
 its supply pins. `mysid.v` is the flow's netlist without them.
