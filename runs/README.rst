@@ -279,3 +279,33 @@ says so.
      - 0 (routing)
      -
      - :doc:`2026-12-25-top-tree`
+   * - make-signoff-98fa896 (tile)
+     - ``mac_tile``
+     - ``make signoff`` from a clean clone, tile to its views and sign-off at 8 threads: SIGNOFF PASS, 26 passed
+     - +1.7 (sign-off, SS)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0
+     - 6,417
+     - :doc:`2026-12-25-make-signoff-98fa896`
+   * - make-signoff-98fa896 (top)
+     - ``mysid``
+     - the same run, top to its routed base; tree report passes (port registers 13.6/10.8 ps, spread 56.6/39.7 ps, SS/FF); stopped in the ECO's detailed route by the end of the session
+     - -22.77 (flow, routed base)
+     - -581.63
+     - -15.47 (flow, routed base)
+     - 0 (global route)
+     - 0 (routing)
+     - 101,409
+     - :doc:`2026-12-25-make-signoff-98fa896`
+   * - close-grt-judge, close-grt-trim
+     - ``mysid``
+     - the tree report on the global route of ``make-signoff-98fa896``: port registers 30.5/31.7 ps, spread 97.4/84.5 ps; with the ECO's leaf trim 16.2/22.2 ps and 61.0/64.9 ps (SS/FF)
+     - -2.6 (flow, after global routing)
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`2026-12-25-leaf-trim`

@@ -10,23 +10,27 @@ in a row under a top (`mysid`) with ten SRAMs, in ASAP7 at 1.06 GHz (943 ps).
 ![Routed mac_tile, 99.36 um square](runs/mac_tile_routed.png)
 
 The design is **not signed off**. The tile `mac_tile` is routed to GDS and
-its full `signoff run` gives SIGNOFF PASS. The top `mysid` is routed to GDS,
-and its timing ECO (`make top-eco`) is routed to 0 violations on top of
-that; the ECO's database is the top's final one. `make signoff` has run end
-to end from a clean clone in 5 h 33 min (run `make-signoff-b8c905b`), and
-its top sign-off did not pass: setup misses by 57.8 ps on a stream input,
-port skew and the clock skew across tiles and top are over their limits,
-and 11 pins are over the slew limit (runs/2026-12-25-make-signoff.rst).
-Since that run the top has a clock tree built from the floorplan, which
-passes the new tree-stage report on that run's placement (port registers
-within 12.3 ps of the mean, spread 49.4 ps at SS) and at global routing
-keeps the spread at 85.5 ps but lets the port registers reach 44.5 ps
-(runs/2026-12-25-top-tree.rst); the tile's views show all 518
-reserved M6 tracks open and carry derated checks; the ECO, the constraints
-of `rst_n` in shift and the bench's reset tests have changed. None of this
-has yet been through a full `make signoff`.
+its full `signoff run` gives SIGNOFF PASS, again in the latest run. The top
+`mysid` is routed to GDS with its timing ECO (`make top-eco`) on top, but
+its sign-off has not passed. The last complete `make signoff` (run
+`make-signoff-b8c905b`, runs/2026-12-25-make-signoff.rst) failed at the top
+on setup (-57.8 ps on a stream input), port skew, pin slew, the clock skew
+across tiles and top, and flat timing.
 
-![Routed mysid after the ECO, 884.5 x 215.7 um](runs/mysid_make_signoff_routed.png)
+Since then the top has a clock tree built from the floorplan, a trim of
+its leaves on the route in the ECO, derated tile views and a pinned thread
+count. A second `make signoff` from a clean clone (run
+`make-signoff-98fa896`, runs/2026-12-25-make-signoff-98fa896.rst) gave
+SIGNOFF PASS for the tile again and took the top through the tree report
+(port registers within 13.6 ps of the mean, spread 56.6 ps at SS),
+global and detailed route with no violation, into its ECO. The session
+ended during the ECO's detailed route, so the top's sign-off and own
+checks were not run on it. On the routed base before the ECO, clock skew
+read 146.4 ps and flat timing -38.0 ps of setup and -14.3 ps of hold. The
+ECO's leaf trim, tried on that base, brings the top registers' spread down
+by 36 ps (runs/2026-12-25-leaf-trim.rst, and the record of the run).
+
+![Routed mysid of run make-signoff-98fa896 before its ECO, power hidden: the tile row at the top, the SRAMs in the logic below, the feeder band between, 884.5 x 215.7 um](runs/mysid_routed_98fa896.png)
 
 ## Targets and results
 
@@ -36,13 +40,15 @@ clean clone, run `make-signoff-b8c905b`: the top's clock tree, route, ECO
 and GDS, both sign-offs and the own checks). The bench, coverage and mutant
 figures come from commit `f64194f`; the new clock tree's from commit
 `394e6f2` (run `top-tree-spine10`) and `62d3da7` (run `top-route-spine4`),
-both on the placed top of `make-signoff-b8c905b`. Records are in
+both on the placed top of `make-signoff-b8c905b`. Figures marked
+98fa896 come from run `make-signoff-98fa896` (commit `98fa896`), which
+signed off the tile again and stopped in the top's ECO. Records are in
 [runs/](runs/README.rst); the earlier ECO run `top-eco-3` (commit `3331993`)
 is in runs/2026-12-25-top-eco3.rst.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off); top after the ECO: -57.8 ps setup (3 endpoints, TNS -126.0 ps), +2.9 ps hold at FF, -10.6 ps hold in shift mode at SS (sign-off; -11.6 ps and -0.2 ps on the routed base before the ECO) | `signoff run` on each level; run `make-signoff-b8c905b` |
+| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off, again in 98fa896); top routed base of 98fa896 before its ECO: -22.8 ps setup, -15.5 ps hold (flow's final report); top after the ECO: -57.8 ps setup (3 endpoints, TNS -126.0 ps), +2.9 ps hold at FF, -10.6 ps hold in shift mode at SS (sign-off; -11.6 ps and -0.2 ps on the routed base before the ECO) | `signoff run` on each level; run `make-signoff-b8c905b` |
 | tile period at 16 MACs | at most 16,384 cycles | 16,384 with both streams at the tile rate | bench `workload` |
 | MACs per tile | 16 to 24 | 16 (`MAC_LANES` = 2) | bench `workload` |
 | tile cells | 21,000 planned, locked 42,000 | 42,745 after synthesis (47,212 at three lanes), 46,548 placed | runs `tile-synth-1`, `tile-route-1` |
@@ -53,8 +59,8 @@ is in runs/2026-12-25-top-eco3.rst.
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | `make check-hold_buffers` |
 | tile skew, latency | | 46.8 ps, 333 ps | tile sign-off |
 | IR drop | 1% tile, 2% top | tile 0.614% at 25 mW (own check, top's M7 feed); 0.30% in sign-off; both levels together 1.670% (own check, top after the ECO); top's sign-off ir passes | `make check-ir_drop`; sign-off |
-| skew across tiles and top | at most 100 ps | 130.6 ps at SS, 111.8 ps at FF, read flat (top after the ECO; 99.9 ps in `top-eco-3`) | `make check-clock_skew` |
-| flat timing | no negative slack | slow setup -96.0 ps, fast hold -7.1 ps (top after the ECO) | `make check-flat_timing` |
+| skew across tiles and top | at most 100 ps | 130.6 ps at SS, 111.8 ps at FF, read flat (top after the ECO; 99.9 ps in `top-eco-3`); 146.4 ps at SS, 105.2 ps at FF on the routed base of 98fa896 before its ECO | `make check-clock_skew` |
+| flat timing | no negative slack | slow setup -96.0 ps, fast hold -7.1 ps (top after the ECO); slow setup -38.0 ps, fast hold -14.3 ps on the routed base of 98fa896 before its ECO, every pair of neighbouring tiles passing at SS and FF (the misses are between feeder slices and tiles 1, 2 and 6) | `make check-flat_timing` |
 | tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no wire on a reserved track (top after the ECO) | `make check-net_geometry` |
 | power, tile | | 11.32 mW at TT on the workload | tile sign-off |
 | power, top | | 127.3 mW at TT, the eight tiles' 11.32 mW each included | top sign-off, run `make-signoff-b8c905b` |
@@ -81,53 +87,46 @@ manifest and reads each one back.
 RTL freeze: the RTL is frozen at commit `cd77d1f`. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Changed since `make-signoff-b8c905b`, each shown on that run's databases but
-not yet in a full run:
+Changed since `make-signoff-b8c905b`, and built in run
+`make-signoff-98fa896` as far as the top's ECO:
 - The top's clock tree is built from the floorplan: a spine along the
   feeder band with taps for each column's flops and clock gates, local trees
-  from the builder, and taps and leaves brought into step by delay buffers.
+  from the builder, the builder's nets cut at the SRAMs, and taps and
+  leaves brought into step by delay buffers (runs/2026-12-25-top-tree.rst).
   `make top-tree` judges it flat before routing, and routing waits on it.
-  Below the SRAMs' top edge, the builder's nets are cut at each SRAM. On
-  the placement of `make-signoff-b8c905b` it passes (port registers 12.3
-  and 11.3 ps from the mean at SS and FF, spread 49.4 and 40.1 ps, against
-  41.1 and 166.9 ps at SS for the stock tree). At global routing the spread
-  stays at 85.5 ps, but the port registers reach 44.5 ps, within sign-off's
-  47.2 ps and over the report's 30 ps. Its registers' mean is 629 ps at SS,
-  against 546 ps with the stock tree, and it costs 3,551 trim buffers and
-  18 ps of the tree stage's setup slack (runs/2026-12-25-top-tree.rst).
-- `rst_n` is asynchronous in shift as in func; sign-off's slack on the
-  ECO's database then passes shift-mode hold (was -10.6 ps).
-- The tile's abstract LEF shows all 518 reserved M6 tracks open (8 before),
-  net geometry reads it, and the tile's Liberty views carry derated setup
-  and hold checks. With them the top reads FF hold into `u_tile3` at
-  -6.1 ps (flat timing -7.1 ps), which the next top build must repair.
+  In the closing run it passed on its own placement (port registers 13.6
+  and 10.8 ps from the mean at SS and FF, spread 56.6 and 39.7 ps).
+- The ECO takes the tree stage's trim buffers out of leaves that the route
+  made late, and takes the routing stage's hold cells off the stream inputs
+  (runs/2026-12-25-leaf-trim.rst). On the closing run's global route this
+  brought the port registers from 30.5 to 16.2 ps of the mean and the
+  spread from 97.4 to 61.0 ps at SS. On its routed base it took 397 trim
+  buffers out of 281 leaves.
 - The ECO estimates the nets it touches after each SPEF read, repairs hold,
   setup and slew on its own extraction after routing, and reroutes only the
-  nets it touches; the final report reads its SPEF once a corner, which
-  brings the flow's FF hold within 2.4 ps of sign-off's
-  (runs/2026-12-25-eco-views.rst). The new ECO has not run to the end.
+  nets it touches (runs/2026-12-25-eco-views.rst).
+- `rst_n` is asynchronous in shift as in func; sign-off's slack on the
+  ECO's database of `make-signoff-b8c905b` then passes shift-mode hold.
+- The tile's abstract LEF shows all 518 reserved M6 tracks open, and the
+  Liberty views of both levels carry derated setup and hold checks.
 - The flow's thread count is pinned at 8; placement and the tree repeat
   exactly (runs/2026-12-25-repeat.rst).
 
-Open (each with its row in signoff/pending; figures from run
-`make-signoff-b8c905b` unless stated):
-- The top's sign-off on the ECO's database: setup -57.8 ps at func/SS on 3
-  endpoints, worst the input `s_axis_tdata[21]` to
-  `u_packer/head_data_q[21]`, whose path carries 11 hold cells; port skew
-  of `clk` 76.2 ps against 47.2 ps, 53 of 141 port registers over; 11 pins
-  over the slew limit at SS (worst 341.6 ps). The cause found: the stock
-  tree clocked the packer's port registers up to 113 ps behind the
-  registers' mean, so input hold called for hold cells on the stream
-  inputs, which cost setup.
-- Own checks on the top after the ECO: clock skew 130.6 ps at SS against
-  100 ps; flat timing misses slow setup by 96.0 ps on the same input path
-  and fast hold by 7.1 ps between `u_feeder/u_slice3` and `u_tile3`. Net
-  geometry, SLVT share, IR drop and the top's scan chains pass.
-- The new tree at global routing: port registers 44.5 ps against the
-  report's 30 ps. An earlier version without the cut at the SRAMs, routed
-  in detail, kept its port registers within 24.8 ps but spread over
-  153.2 ps (run `top-route-spine4`); the committed one has not been routed
-  in detail.
+Open (each with its row in signoff/pending):
+- The top's sign-off. Its last figures come from `make-signoff-b8c905b`:
+  setup -57.8 ps at func/SS on `s_axis_tdata[21]` to
+  `u_packer/head_data_q[21]`, port skew of `clk` 76.2 ps against 47.2 ps,
+  11 pins over the slew limit at SS (worst 341.6 ps). The closing run
+  `make-signoff-98fa896` stopped in the ECO, before its sign-off.
+- Own checks on the top: clock skew and flat timing. On the routed base of
+  `make-signoff-98fa896`, before its ECO, clock skew is 146.4 ps at SS
+  against 100 ps, flat timing misses slow setup by 38.0 ps
+  (`m_axis_tready` to `u_output/m_axis_tdata[18]`) and fast hold by
+  14.3 ps (`u_feeder/u_slice1` into `u_tile1`). The ECO's leaf trim and
+  hold repair address both and have not yet run to the end.
+- The ECO's detailed route stops at DRT-1231 on a pin of an unchanged
+  register, and its retry routes again from the first pass, which costs
+  about 40 minutes.
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar.
@@ -164,6 +163,15 @@ side (`SIGNOFF_JOBS`, 4 by default): the tile's sign-off and the tile's
 checks while the top is built, the top's checks beside the top's sign-off.
 It needs the machine to itself: the top's detailed router holds 24 GB in
 the routing stage and 29 GB in the ECO, on a machine of 47 GB.
+
+The second run from a clean clone (run `make-signoff-98fa896`, started at
+`a640e17` and moved to `98fa896` before the ECO, with the stages' inputs
+shown equal, runs/2026-12-25-make-signoff-98fa896.rst) took the tile to its
+views in 36 minutes and to SIGNOFF PASS 16 minutes later, and the top
+through placement (28 minutes), the tree and its report (10 minutes),
+global route (28 minutes) and detailed route (93 minutes, 25.6 GB) to its
+routed base in 3 h 32 min. Its ECO's first detailed route met DRT-1231 and
+started again, and the session ended before the ECO finished.
 
 It ran end to end for the first time from a clean clone of `c0a7a32`,
 fast-forwarded to `b8c905b` before the top's placement (the two differ only
