@@ -146,11 +146,19 @@ Log (``5_4_eco.log``)::
     [WARNING FLW-0964] ECO route: no access point on u_collector/g_pixel\[0\].pixel_value\[41\]$_DFF_P_/SE; 52 more nets around it rerouted.
 
 The leaf trim took 397 trim buffers out, against 253 on the global route.
-The ECO's first detailed route reached 5,534 and then 590 violations, and
-stopped with DRT-1231 on a scan enable pin of a register that the ECO had
-not changed. Its retry removed the wires of the 52 nets around that
-register and started the detailed route again from its first pass, at
-about 20:50.
+The ECO's first detailed route reached 5,534 and then 590 violations in
+its first two passes (28 minutes for the first), and stopped in the third
+with DRT-1231 on a scan enable pin of a register that the ECO had not
+changed:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_collector/g_pixel\[0\].pixel_value\[41\]$_DFF_P_/SE does not have access point
+
+Its retry removed the wires of the 52 nets around that register and
+started the detailed route again from its first pass, at about 20:50. That
+pass left 6,388 violations, and the second was at 80% (2,322 violations)
+when the run was stopped at 21:50 with the session's landing.
 
 Trials of the leaf trim on the routed base
 ------------------------------------------
@@ -185,10 +193,20 @@ by only 6 ps. It is not in the committed ECO.
 Not finished
 ------------
 
-The session ended before the ECO did. Not run in this run: the ECO's hold
+The run was stopped in the ECO's detailed route, since a retried route,
+the hold repair, a second route and the sign-off would have taken until
+about 23:00. Not run in this run: the ECO's hold
 repair and second route, the ECO's final report and GDS, the top's
 ``signoff run``, the top's own checks on the ECO's database, and the views.
 Every figure of the top's sign-off therefore still comes from run
 ``make-signoff-b8c905b``. The stages up to the routed base are kept in the
-clone with their stamps, so a ``make signoff`` there starts again at the
-ECO.
+run's build folder with their stamps, so a ``make signoff`` there starts
+again at the ECO.
+
+Next
+----
+
+- Find the pins that lose their access point before the ECO's route (the
+  router's pin access on the legalised cells), and free their neighbours'
+  wires then, so that the route runs once.
+- Judge the top's sign-off and own checks on the ECO's database.

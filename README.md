@@ -125,8 +125,8 @@ Open (each with its row in signoff/pending):
   14.3 ps (`u_feeder/u_slice1` into `u_tile1`). The ECO's leaf trim and
   hold repair address both and have not yet run to the end.
 - The ECO's detailed route stops at DRT-1231 on a pin of an unchanged
-  register, and its retry routes again from the first pass, which costs
-  about 40 minutes.
+  register, and its retry routes again from the first pass, which cost
+  more than 50 minutes in the closing run.
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar.
