@@ -158,7 +158,7 @@ changed:
 Its retry removed the wires of the 52 nets around that register and
 started the detailed route again from its first pass, at about 20:50. That
 pass left 6,388 violations, and the second was at 80% (2,322 violations)
-when the run was stopped at 21:50 with the session's landing.
+when we stopped the run at 21:43 to land the session.
 
 Trials of the leaf trim on the routed base
 ------------------------------------------
