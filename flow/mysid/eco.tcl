@@ -546,11 +546,78 @@ proc eco_neighbour_nets {inst_name} {
   return [lsort -unique $nets]
 }
 
+# The boxes of every cell that is new, removed, moved or resized since the state given, old
+# and new places both.
+proc eco_changed_boxes {before} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set now [eco_state]
+  set boxes {}
+  dict for {name entry} $before {
+    lassign $entry master location
+    if {[dict exists $now $name] && [lrange [dict get $now $name] 0 1] eq [list $master $location]} continue
+    set cell [$db findMaster $master]
+    lassign $location x y
+    lappend boxes [list $x $y [expr {$x + [$cell getWidth]}] [expr {$y + [$cell getHeight]}]]
+  }
+  dict for {name entry} $now {
+    lassign $entry master location
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list $master $location]} continue
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# The signal nets of every cell within a micron of a changed cell in its own row, or in the rows
+# it touches; clock nets stay (the changed cells' own are among the touched nets). The router works out the access
+# points of such a cell again, and a kept wire on an old one stopped it at DRT-1231 in its third
+# pass on a register that no edit had touched (run make-signoff-98fa896), each such stop costing
+# a fresh start. Their wires go before the route, not after a stop.
+proc eco_neighbourhood_nets {before} {
+  set block [ord::get_db_block]
+  set reach [$block getDbUnitsPerMicron]
+  set bin [expr {10 * $reach}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    for {set i [expr {[$b xMin] / $bin}]} {$i <= [$b xMax] / $bin} {incr i} {
+      for {set j [expr {[$b yMin] / $bin}]} {$j <= [$b yMax] / $bin} {incr j} {
+        dict lappend bins "$i,$j" $inst
+      }
+    }
+  }
+  set nets [dict create]
+  set cells [dict create]
+  foreach box [eco_changed_boxes $before] {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $reach}]
+    set x1 [expr {$x1 + $reach}]
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        if {![dict exists $bins "$i,$j"]} continue
+        foreach other [dict get $bins "$i,$j"] {
+          set b [$other getBBox]
+          if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+          dict set cells [$other getName] 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict set nets [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 968 "[dict size $cells] cells beside the changed ones, [dict size $nets] signal nets."
+  return [dict keys $nets]
+}
+
 proc eco_route {before label} {
   set block [ord::get_db_block]
   eco_legalise $before
   global_route -end_incremental
-  set touched [eco_touched_nets $before 1]
+  set touched [lsort -unique [concat [eco_touched_nets $before 1] [eco_neighbourhood_nets $before]]]
   set rerouted [eco_destroy_wires $touched]
   set unrouted 0
   foreach name $touched {
