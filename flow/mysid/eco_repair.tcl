@@ -17,6 +17,12 @@ set slew_margin $::env(ECO_SLEW_MARGIN)
 set cap_margin $::env(ECO_CAP_MARGIN)
 # The SDC measures the registers' mean clock arrival for its port budgets, so it is read once
 # the extraction is in, and the extraction again after it (as in the first stage).
+# The incremental global route starts first, as in the first stage: each read of the extraction
+# also sets placement estimates as the repairs' source for the nets they change. Started after
+# the reads, it left global routes as that source, and the slew repair stopped with RSZ-0074 on
+# u_output/u_scaler/_3885_, whose global route reached one of its two pins, even when routed again
+# (run make-signoff-04fb387, three starts).
+global_route -start_incremental
 set routed [eco_state]
 eco_parasitics $spef $routed
 set ::clock_tree_built 1
@@ -24,45 +30,11 @@ read_sdc $::env(MYSID_SDC)
 eco_parasitics $spef $routed
 report_slack "after the route, extracted"
 
-# A repair that builds a net's wiring from a global route which does not reach all of its pins
-# stops with RSZ-0074. Both starts of this stage stopped so on u_output/u_scaler/_3885_, whose
-# guides the first stage's route had left short of a pin. Such a net is marked for a new global
-# route (by taking its driver off and on again, which the incremental router sees), and the
-# repair runs again, up to 20 times in all; each net so marked is logged (FLW-0969).
-proc eco_short_route_net {} {
-  if {![env_var_exists_and_non_empty RUN_LOG_NAME_STEM]} { return "" }
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {![file readable $log]} { return "" }
-  set file [open $log r]
-  set text [read $file]
-  close $file
-  set nets [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text]
-  return [lindex $nets end]
-}
-set ::eco_marked 0
-proc eco_repair {label args} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {uplevel 1 $args} message]} return
-    set name [eco_short_route_net]
-    set net [expr {$name eq "" ? "NULL" : [[ord::get_db_block] findNet $name]}]
-    if {$message ne "RSZ-0074" || $net eq "NULL" || $attempt == 20} {
-      error $message
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { error $message }
-    $driver disconnect
-    $driver connect $net
-    incr ::eco_marked
-    utl::warn FLW 969 "$label: net $name had a global route short of its pins; it is routed again."
-  }
-}
-
-global_route -start_incremental
-eco_repair setup eco_repair_setup
-eco_repair "slew before hold" repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-eco_repair hold repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_repair "slew after hold" repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-report_slack "after hold and slew repair ($::eco_marked nets with short global routes routed again)"
+eco_repair_setup
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+report_slack "after hold and slew repair"
 eco_route $routed "ECO repair route"
 
 filler_placement $::env(FILL_CELLS)
