@@ -16,12 +16,9 @@ set spef $::env(RESULTS_DIR)/eco_route.spef
 set slew_margin $::env(ECO_SLEW_MARGIN)
 set cap_margin $::env(ECO_CAP_MARGIN)
 # The SDC measures the registers' mean clock arrival for its port budgets, so it is read once
-# the extraction is in, and the extraction again after it (as in the first stage).
-# The incremental global route starts first, as in the first stage: each read of the extraction
-# also sets placement estimates as the repairs' source for the nets they change. Started after
-# the reads, it left global routes as that source, and the slew repair stopped with RSZ-0074 on
-# u_output/u_scaler/_3885_, whose global route reached one of its two pins, even when routed again
-# (run make-signoff-04fb387, three starts).
+# the extraction is in, and the extraction again after it (as in the first stage; read before
+# it, setup read 22.9 ps against 4.2).
+# The incremental global route starts first, as in the first stage.
 global_route -start_incremental
 set routed [eco_state]
 eco_parasitics $spef $routed
@@ -30,11 +27,46 @@ read_sdc $::env(MYSID_SDC)
 eco_parasitics $spef $routed
 report_slack "after the route, extracted"
 
-eco_repair_setup
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-report_slack "after hold and slew repair"
+# The slew repair builds each net that it may buffer from the net's global route. Three starts
+# of this stage stopped there with RSZ-0074 on u_output/u_scaler/_3885_, whose global route
+# after the first stage reaches one of its two pins, even when that net was routed again
+# (runs make-signoff-607d907 and make-signoff-04fb387). A net named by that error is held
+# dont_touch for the repairs, so that they pass it by, and the repair runs again, up to 20 times
+# in all. Each such net is logged (FLW-0969) and released after the repairs; sign-off judges
+# its slew as any other's.
+proc eco_short_route_net {} {
+  if {![env_var_exists_and_non_empty RUN_LOG_NAME_STEM]} { return "" }
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {![file readable $log]} { return "" }
+  set file [open $log r]
+  set text [read $file]
+  close $file
+  set nets [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text]
+  return [lindex $nets end]
+}
+set ::eco_held {}
+proc eco_repair {label args} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {uplevel 1 $args} message]} return
+    set name [eco_short_route_net]
+    set net [expr {$name eq "" ? "NULL" : [[ord::get_db_block] findNet $name]}]
+    if {$message ne "RSZ-0074" || $net eq "NULL" || [$net isDoNotTouch] || $attempt == 20} {
+      error $message
+    }
+    $net setDoNotTouch 1
+    lappend ::eco_held $net
+    utl::warn FLW 969 "$label: net $name has a global route short of its pins; held dont_touch for the repairs."
+  }
+}
+
+eco_repair setup eco_repair_setup
+eco_repair "slew before hold" repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+eco_repair hold repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_repair "slew after hold" repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+foreach net $::eco_held {
+  $net setDoNotTouch 0
+}
+report_slack "after hold and slew repair ([llength $::eco_held] nets held dont_touch)"
 eco_route $routed "ECO repair route"
 
 filler_placement $::env(FILL_CELLS)
