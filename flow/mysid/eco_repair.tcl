@@ -1,4 +1,4 @@
-# Second stage of the top's ECO: hold, setup and slew repair on the extracted route of the first
+# Second stage of the top's ECO: setup and hold repair on the extracted route of the first
 # stage (eco.tcl), a second reroute of the nets it touches, refill.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_route.odb eco_route.sdc
@@ -6,15 +6,12 @@ source $::env(MYSID_FLOW)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 source $::env(MYSID_FLOW)/eco_procs.tcl
 
-# HOLD, SETUP AND SLEW ON THE EXTRACTED ROUTE
+# SETUP AND HOLD ON THE EXTRACTED ROUTE
 # Hold is judged only once the clock edits are routed and extracted: placement estimates of
 # the leaves that the edits touch put register clock pins up to 65 ps off the extraction on the
 # routed top. The repairs here cost a second detailed route, and their own nets are estimated
 # from placement.
-# Slew is repaired before hold and once more after it, so that no hold buffer leaves a pin slow.
 set spef $::env(RESULTS_DIR)/eco_route.spef
-set slew_margin $::env(ECO_SLEW_MARGIN)
-set cap_margin $::env(ECO_CAP_MARGIN)
 # The SDC measures the registers' mean clock arrival for its port budgets, so it is read once
 # the extraction is in, and the extraction again after it (as in the first stage; read before
 # it, setup read 22.9 ps against 4.2).
@@ -27,13 +24,14 @@ read_sdc $::env(MYSID_SDC)
 eco_parasitics $spef $routed
 report_slack "after the route, extracted"
 
-# The slew repair builds each net that it may buffer from the net's global route. Three starts
-# of this stage stopped there with RSZ-0074 on u_output/u_scaler/_3885_, whose global route
-# after the first stage reaches one of its two pins, even when that net was routed again
-# (runs make-signoff-607d907 and make-signoff-04fb387). A net named by that error is held
-# dont_touch for the repairs, so that they pass it by, and the repair runs again, up to 20 times
-# in all. Each such net is logged (FLW-0969) and released after the repairs; sign-off judges
-# its slew as any other's.
+# Slew is not repaired in this stage. The slew repair builds each net that it may buffer from
+# the net's global route, and after the first stage's route the global routes of many small
+# u_output/u_scaler nets reach only the driver: four starts of this stage stopped with RSZ-0074,
+# the last on 21 such nets in turn (runs make-signoff-607d907 and make-signoff-04fb387). The
+# first stage repairs slew and capacitance with their margins before its route; pin slew after
+# the hold buffers is left to sign-off. Should setup or hold repair stop on RSZ-0074, the net it
+# names is held dont_touch for the repairs and the repair runs again, up to 20 times in all;
+# each such net is logged (FLW-0969) and released after the repairs.
 proc eco_short_route_net {} {
   if {![env_var_exists_and_non_empty RUN_LOG_NAME_STEM]} { return "" }
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
@@ -60,13 +58,11 @@ proc eco_repair {label args} {
 }
 
 eco_repair setup eco_repair_setup
-eco_repair "slew before hold" repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 eco_repair hold repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_repair "slew after hold" repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 foreach net $::eco_held {
   $net setDoNotTouch 0
 }
-report_slack "after hold and slew repair ([llength $::eco_held] nets held dont_touch)"
+report_slack "after setup and hold repair ([llength $::eco_held] nets held dont_touch)"
 eco_route $routed "ECO repair route"
 
 filler_placement $::env(FILL_CELLS)
