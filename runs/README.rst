@@ -309,3 +309,33 @@ says so.
      -
      -
      - :doc:`2026-12-25-leaf-trim`
+   * - make-signoff-607d907
+     - ``mysid``
+     - the ECO of ``make-signoff-98fa896`` started again: its route ran once (neighbours' wires freed first), 0 violations in 97.9 min; stopped after it in slew repair (RSZ-0074)
+     - +4.2 (ECO's view, routed and extracted)
+     - 0
+     - -25.2 (ECO's view)
+     -
+     - 0 (ECO route)
+     -
+     - :doc:`2026-12-25-make-signoff-04fb387`
+   * - make-signoff-04fb387
+     - ``mysid``
+     - the ECO in two stages: first stage routed, 0 violations in 100.3 min, clock skew 101.0/69.8 ps (SS/FF) on it; the repair stage stopped five times, the last in its second route (2.4 million violations after its first pass, connectivity check failed)
+     - +9.9 (ECO's view, before the second route)
+     -
+     - +10.2 (ECO's view)
+     -
+     - failed (second route)
+     -
+     - :doc:`2026-12-25-make-signoff-04fb387`
+   * - early-trim-trial
+     - ``mysid``
+     - early-leaf trim on the first stage's route, no routing: 157 trim buffers in front of 154 leaves, earliest top register 579.0 -> 599.6 ps (slow late arrivals)
+     - +12.5 (ECO's view, after hold repair)
+     - 0
+     - +10.2 (ECO's view)
+     -
+     -
+     -
+     - :doc:`2026-12-25-make-signoff-04fb387`

@@ -23,12 +23,17 @@ count. A second `make signoff` from a clean clone (run
 `make-signoff-98fa896`, runs/2026-12-25-make-signoff-98fa896.rst) gave
 SIGNOFF PASS for the tile again and took the top through the tree report
 (port registers within 13.6 ps of the mean, spread 56.6 ps at SS),
-global and detailed route with no violation, into its ECO. The session
-ended during the ECO's detailed route, so the top's sign-off and own
-checks were not run on it. On the routed base before the ECO, clock skew
-read 146.4 ps and flat timing -38.0 ps of setup and -14.3 ps of hold. The
-ECO's leaf trim, tried on that base, brings the top registers' spread down
-by 36 ps (runs/2026-12-25-leaf-trim.rst, and the record of the run).
+global and detailed route with no violation, to its routed base, where
+clock skew read 146.4 ps. Its ECO, taken up again in that build folder
+(runs `make-signoff-607d907` and `make-signoff-04fb387`,
+runs/2026-12-25-make-signoff-04fb387.rst), now runs in two stages. The
+first (clock edits, leaf trim, setup and slew repair, one route) routes to
+0 violations in about 100 minutes, and on its route the clock skew across
+tiles and top is 101.0 ps at SS against 100 ps. The second stage (setup and
+hold repair, a second route) has not yet run through: its second detailed
+route failed with millions of violations on the database that the first
+route wrote. So the ECO has no final database, and the top's sign-off and
+own checks have not run on one.
 
 ![Routed mysid of run make-signoff-98fa896 before its ECO, power hidden: the tile row at the top, the SRAMs in the logic below, the feeder band between, 884.5 x 215.7 um](runs/mysid_routed_98fa896.png)
 
@@ -42,13 +47,15 @@ figures come from commit `f64194f`; the new clock tree's from commit
 `394e6f2` (run `top-tree-spine10`) and `62d3da7` (run `top-route-spine4`),
 both on the placed top of `make-signoff-b8c905b`. Figures marked
 98fa896 come from run `make-signoff-98fa896` (commit `98fa896`), which
-signed off the tile again and stopped in the top's ECO. Records are in
+signed off the tile again and stopped in the top's ECO; figures marked
+04fb387 come from run `make-signoff-04fb387` (commits `04fb387` to
+`3263ba8`, the same build folder), the ECO's first stage. Records are in
 [runs/](runs/README.rst); the earlier ECO run `top-eco-3` (commit `3331993`)
 is in runs/2026-12-25-top-eco3.rst.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off, again in 98fa896); top routed base of 98fa896 before its ECO: -22.8 ps setup, -15.5 ps hold (flow's final report); top after the ECO: -57.8 ps setup (3 endpoints, TNS -126.0 ps), +2.9 ps hold at FF, -10.6 ps hold in shift mode at SS (sign-off; -11.6 ps and -0.2 ps on the routed base before the ECO) | `signoff run` on each level; run `make-signoff-b8c905b` |
+| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off, again in 98fa896); top routed base of 98fa896 before its ECO: -22.8 ps setup, -15.5 ps hold (flow's final report); the ECO's first-stage route of 04fb387: +4.2 ps setup, -25.2 ps hold (ECO's view, before its hold repair); top after the ECO: -57.8 ps setup (3 endpoints, TNS -126.0 ps), +2.9 ps hold at FF, -10.6 ps hold in shift mode at SS (sign-off; -11.6 ps and -0.2 ps on the routed base before the ECO) | `signoff run` on each level; run `make-signoff-b8c905b` |
 | tile period at 16 MACs | at most 16,384 cycles | 16,384 with both streams at the tile rate | bench `workload` |
 | MACs per tile | 16 to 24 | 16 (`MAC_LANES` = 2) | bench `workload` |
 | tile cells | 21,000 planned, locked 42,000 | 42,745 after synthesis (47,212 at three lanes), 46,548 placed | runs `tile-synth-1`, `tile-route-1` |
@@ -59,7 +66,7 @@ is in runs/2026-12-25-top-eco3.rst.
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | `make check-hold_buffers` |
 | tile skew, latency | | 46.8 ps, 333 ps | tile sign-off |
 | IR drop | 1% tile, 2% top | tile 0.614% at 25 mW (own check, top's M7 feed); 0.30% in sign-off; both levels together 1.670% (own check, top after the ECO); top's sign-off ir passes | `make check-ir_drop`; sign-off |
-| skew across tiles and top | at most 100 ps | 130.6 ps at SS, 111.8 ps at FF, read flat (top after the ECO; 99.9 ps in `top-eco-3`); 146.4 ps at SS, 105.2 ps at FF on the routed base of 98fa896 before its ECO | `make check-clock_skew` |
+| skew across tiles and top | at most 100 ps | 130.6 ps at SS, 111.8 ps at FF, read flat (top after the ECO; 99.9 ps in `top-eco-3`); 146.4 ps at SS, 105.2 ps at FF on the routed base of 98fa896 before its ECO; 101.0 ps at SS, 69.8 ps at FF on the ECO's first-stage route of 04fb387 | `make check-clock_skew` |
 | flat timing | no negative slack | slow setup -96.0 ps, fast hold -7.1 ps (top after the ECO); slow setup -38.0 ps, fast hold -14.3 ps on the routed base of 98fa896 before its ECO, every pair of neighbouring tiles passing at SS and FF (the misses are between feeder slices and tiles 1, 2 and 6) | `make check-flat_timing` |
 | tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no wire on a reserved track (top after the ECO) | `make check-net_geometry` |
 | power, tile | | 11.32 mW at TT on the workload | tile sign-off |
@@ -102,9 +109,15 @@ Changed since `make-signoff-b8c905b`, and built in run
   brought the port registers from 30.5 to 16.2 ps of the mean and the
   spread from 97.4 to 61.0 ps at SS. On its routed base it took 397 trim
   buffers out of 281 leaves.
-- The ECO estimates the nets it touches after each SPEF read, repairs hold,
-  setup and slew on its own extraction after routing, and reroutes only the
-  nets it touches (runs/2026-12-25-eco-views.rst).
+- The ECO estimates the nets it touches after each SPEF read, and reroutes
+  only the nets it touches (runs/2026-12-25-eco-views.rst). It runs in two
+  stages that keep their databases: `flow/mysid/eco.tcl` (clock edits, leaf
+  trim, setup and slew repair, a route; `eco_route.odb`) and
+  `flow/mysid/eco_repair.tcl` (early-leaf trim, setup and hold repair on
+  the extraction, a second route). Before each route it frees the wires of
+  the cells beside every changed cell, so the router works out their access
+  points afresh; the first stage then routed once, with no DRT-1231
+  (runs/2026-12-25-make-signoff-04fb387.rst).
 - `rst_n` is asynchronous in shift as in func; sign-off's slack on the
   ECO's database of `make-signoff-b8c905b` then passes shift-mode hold.
 - The tile's abstract LEF shows all 518 reserved M6 tracks open, and the
@@ -116,17 +129,21 @@ Open (each with its row in signoff/pending):
 - The top's sign-off. Its last figures come from `make-signoff-b8c905b`:
   setup -57.8 ps at func/SS on `s_axis_tdata[21]` to
   `u_packer/head_data_q[21]`, port skew of `clk` 76.2 ps against 47.2 ps,
-  11 pins over the slew limit at SS (worst 341.6 ps). The closing run
-  `make-signoff-98fa896` stopped in the ECO, before its sign-off.
-- Own checks on the top: clock skew and flat timing. On the routed base of
-  `make-signoff-98fa896`, before its ECO, clock skew is 146.4 ps at SS
-  against 100 ps, flat timing misses slow setup by 38.0 ps
-  (`m_axis_tready` to `u_output/m_axis_tdata[18]`) and fast hold by
-  14.3 ps (`u_feeder/u_slice1` into `u_tile1`). The ECO's leaf trim and
-  hold repair address both and have not yet run to the end.
-- The ECO's detailed route stops at DRT-1231 on a pin of an unchanged
-  register, and its retry routes again from the first pass, which cost
-  more than 50 minutes in the closing run.
+  11 pins over the slew limit at SS (worst 341.6 ps). The ECO of the
+  closing run has no final database yet (below).
+- The ECO's second stage. Its slew repair stopped with RSZ-0074 on
+  `u_output/u_scaler` nets whose global routes reach only their driver, so
+  that stage no longer repairs slew; its second detailed route then counted
+  2.4 million violations after its first pass and stopped in its
+  connectivity check. The cause is not found; the record lists what comes
+  next.
+- Own checks on the top: clock skew and flat timing. Clock skew is 101.0
+  ps at SS on the ECO's first-stage route (146.4 ps on the routed base);
+  the second stage's early-leaf trim raised the earliest top registers by
+  20.6 ps in a trial without routing. Flat timing on the routed base of
+  `make-signoff-98fa896` misses slow setup by 38.0 ps (`m_axis_tready` to
+  `u_output/m_axis_tdata[18]`) and fast hold by 14.3 ps (`u_feeder/u_slice1`
+  into `u_tile1`); the second stage's hold repair addresses the hold.
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar.
@@ -171,7 +188,11 @@ views in 36 minutes and to SIGNOFF PASS 16 minutes later, and the top
 through placement (28 minutes), the tree and its report (10 minutes),
 global route (28 minutes) and detailed route (93 minutes, 25.6 GB) to its
 routed base in 3 h 32 min. Its ECO's first detailed route met DRT-1231 and
-started again, and the session ended before the ECO finished.
+started again, and the session ended before the ECO finished. Taken up again
+in the same build folder (the stages' keys unchanged, the tile's views
+written again byte-identical), the ECO's first stage routed in 100.3 minutes
+(runs/2026-12-25-make-signoff-04fb387.rst); its second stage has not run
+through.
 
 It ran end to end for the first time from a clean clone of `c0a7a32`,
 fast-forwarded to `b8c905b` before the top's placement (the two differ only
