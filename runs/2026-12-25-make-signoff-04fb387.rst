@@ -180,8 +180,24 @@ stopped in its connectivity check:
    Error: clkbuf_split_3_net 6 pin not visited #guides = 72
    Error: checkConnectivity break, net ring_in_data[3]
 
-Both the RSZ-0074 stops and this failure point at the global routes and
-guides that the first stage left, not at the repairs: the first start hit
+A trial then ran the repair stage as committed at ``1d15b4e`` (with the
+early-leaf trim) on the same ``eco_route.odb``, at 8 threads outside
+``make``, with a full ``global_route`` in place of the incremental one. That
+call printed no message and took no measurable time, so as far as the log
+shows it did not route anew. Without the incremental global route, the hold
+repair estimated from placement and put in 11 hold buffers (83 with the
+global routes as its source), ending at setup +12.5 ps and hold +10.2 ps;
+3,957 nets were touched. The detailed route counted 183,622 violations at
+10% of its first pass, and we stopped the trial there:
+
+.. code-block:: text
+
+   [INFO FLW-0961] ECO repair route: 3957 nets touched, 3957 to route, 3702 of them with their old wires removed.
+       Completing 10% with 183622 violations.
+
+So the second route goes wrong whether or not the incremental global route
+ran before it. Both the RSZ-0074 stops and this failure point at the global routes and
+guides or wires that the first stage left, not at the repairs: the first start hit
 RSZ-0074 on the same net in one session, without reading the database
 again, and 83 hold buffers and two resized cells cannot account for millions
 of violations. The cause is not found. The first stage's route and its
@@ -191,10 +207,12 @@ check above read it. Next, in this order:
 - Write the guides of ``eco_route.odb`` for a few named nets
   (``u_output/u_scaler/_3885_``, ``clkbuf_split_3_net``, ``ring_in_data[3]``)
   and compare them with their wires and pins.
-- Give the repair stage a full global route in place of the incremental one
-  (guides made afresh for every net, as on the routing stage's database that
-  the first stage routes cleanly), and judge its first pass.
-- Failing that, move the hold repair into the first stage, before its route.
+- Compare what the routing stage's database and ``eco_route.odb`` hold
+  besides wires (guides, access points, obstructions) and write the second
+  route's first-pass DRC report to see the kinds of violation.
+- Failing that, move the early-leaf trim and the hold repair into the first
+  stage, before its only route, with the clock nets that the edits touch
+  estimated from placement, and judge the hold on its extraction.
 
 Not run
 -------
