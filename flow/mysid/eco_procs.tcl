@@ -148,19 +148,15 @@ proc eco_destroy_wires {names} {
   return $destroyed
 }
 
-# The first group of the last match of pattern in this stage's log, or "" if none
-proc eco_log_match {pattern} {
+proc eco_inaccessible_pin {} {
   if {![env_var_exists_and_non_empty RUN_LOG_NAME_STEM]} { return "" }
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   if {![file readable $log]} { return "" }
   set file [open $log r]
   set text [read $file]
   close $file
-  return [lindex [regexp -all -inline $pattern $text] end]
-}
-
-proc eco_inaccessible_pin {} {
-  return [eco_log_match {DRT-1231\] Pin (\S+) does not have access point}]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  return [lindex $pins end]
 }
 
 proc eco_neighbour_nets {inst_name} {

@@ -110,7 +110,14 @@ report_slack "after the early-leaf trim"
 # names is held dont_touch for the repairs and the repair runs again, up to 20 times in all;
 # each such net is logged (FLW-0969) and released after the repairs.
 proc eco_short_route_net {} {
-  return [eco_log_match {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'}]
+  if {![env_var_exists_and_non_empty RUN_LOG_NAME_STEM]} { return "" }
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {![file readable $log]} { return "" }
+  set file [open $log r]
+  set text [read $file]
+  close $file
+  set nets [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text]
+  return [lindex $nets end]
 }
 set ::eco_held {}
 proc eco_repair {label args} {
