@@ -365,10 +365,16 @@ eco_repair_setup
 
 eco_route $before "ECO route"
 
-# The routed and extracted database goes to the second stage (eco_repair.tcl), which repairs
-# hold, setup and slew on it and routes once more; either stage starts again on its own.
+# The routed database goes to the second stage (eco_repair.tcl), which repairs hold and setup
+# on its extraction and routes once more; either stage starts again on its own. The database
+# is written before the extraction: extract_parasitics orders each net's wires again in memory
+# (odb orderWires), which does not keep their geometry. Written after it, as at 04fb387,
+# eco_route.odb held wires that the second stage's detailed route counted 2,399,788
+# violations on after its first pass, with zero-length segments and pins it never reached
+# (run make-signoff-04fb387); the flow's final report also writes 6_final.odb before it
+# extracts.
+orfs_write_db $::env(RESULTS_DIR)/eco_route.odb
+write_sdc $::env(RESULTS_DIR)/eco_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_route.spef
-orfs_write_db $::env(RESULTS_DIR)/eco_route.odb
-write_sdc $::env(RESULTS_DIR)/eco_route.sdc
