@@ -485,12 +485,17 @@ CI_PLACED  = $(CI_TILE)/results/asap7/mac_tile/base/3_place.odb
 
 CI_TOP     = $(CI_WORK)/mysid
 
-.PHONY: ci ci-model ci-bench ci-proof ci-tile ci-top ci-xcheck
-ci: ci-model ci-bench ci-proof ci-tile ci-top ci-xcheck
+.PHONY: ci ci-model ci-scripts ci-bench ci-proof ci-tile ci-top ci-xcheck
+ci: ci-model ci-scripts ci-bench ci-proof ci-tile ci-top ci-xcheck
 	@echo "CI PASS"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# No flow script writes a database after extracting parasitics (tests/write_order/check.py)
+ci-scripts:
+	python3 tests/write_order/check.py flow
+	python3 tests/write_order/bad_input.py
 
 ci-bench:
 	signoff run signoff/mysid.toml --only lock,design,bench,coverage --out $(CI_WORK)/signoff_mysid

@@ -160,7 +160,8 @@ NumPy and pytest.
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage`
+It runs the model's tests, the check that no flow script writes a database
+after extracting parasitics (with its bad input), `signoff run --only lock,design,bench,coverage`
 and `--only mutants` on `mysid`, `--only lock,design,bench` on `mac_tile`
 (tested where it stands, by the top's bench), the proof behind one surviving
 mutant, the tile through placement with its floorplan check and that check's
@@ -229,7 +230,7 @@ run.
 | constraints/ | SDC by level and mode |
 | flow/ | OpenROAD-flow-scripts settings and hooks by level |
 | signoff/ | sign-off configurations, locked limits, pending list |
-| tests/ | generated cases, model tests, floorplan and four-state checks |
+| tests/ | generated cases, model tests, floorplan, four-state and script-order checks |
 | runs/ | run table, records and pictures |
 
 Results go to `build/`, which is never committed.
