@@ -101,14 +101,16 @@ eco_report_spread "after the early-leaf trim ($early_added trim buffers at [form
   in front of [llength $early_plan] leaves, $estimated nets estimated)" [eco_leaf_arrivals]
 report_slack "after the early-leaf trim"
 
-# Slew is not repaired in this stage. The slew repair builds each net that it may buffer from
-# the net's global route, and after the first stage's route the global routes of many small
-# u_output/u_scaler nets reach only the driver: four starts of this stage stopped with RSZ-0074,
-# the last on 21 such nets in turn (runs make-signoff-607d907 and make-signoff-04fb387). The
-# first stage repairs slew and capacitance with their margins before its route; pin slew after
-# the hold buffers is left to sign-off. Should setup or hold repair stop on RSZ-0074, the net it
-# names is held dont_touch for the repairs and the repair runs again, up to 20 times in all;
-# each such net is logged (FLW-0969) and released after the repairs.
+# Slew and capacitance are repaired here again, on the route, ahead of setup and hold. Four
+# earlier starts of this stage stopped in the slew repair with RSZ-0074 on small
+# u_output/u_scaler nets whose global route reached only the driver (runs
+# make-signoff-607d907 and make-signoff-04fb387). Each of them ran on wires that an extraction
+# had reordered (odb orderWires) in the same session or in the session that wrote the database,
+# which the first stage no longer does. Should setup, hold or slew repair stop on RSZ-0074, the
+# net it names is held dont_touch for the repairs and the repair runs again, up to 20 times in
+# all; each such net is logged (FLW-0969) and released after the repairs. Should the slew repair
+# still stop, the stage goes on without it and says so (FLW-0977); pin slew is then left to
+# sign-off.
 proc eco_short_route_net {} {
   if {![env_var_exists_and_non_empty RUN_LOG_NAME_STEM]} { return "" }
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
@@ -134,6 +136,11 @@ proc eco_repair {label args} {
   }
 }
 
+if {[catch {eco_repair slew repair_design -slew_margin $::env(ECO_SLEW_MARGIN) \
+              -cap_margin $::env(ECO_CAP_MARGIN) -verbose} message]} {
+  utl::warn FLW 977 "Slew repair on the route stopped ($message); the stage goes on without it."
+}
+report_slack "after slew repair"
 eco_repair setup eco_repair_setup
 eco_repair hold repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach net $::eco_held {
