@@ -308,7 +308,8 @@ top-final: $(TOP_STAMPS)/final.done
 # Timing ECO on the routed database, as a variant of its own, in two stages that each keep their
 # database: clock and setup repair and a reroute of the touched nets (flow/mysid/eco.tcl, to
 # eco_route.odb); then hold and slew repair on the extracted route, a second reroute and refill
-# (flow/mysid/eco_repair.tcl), the flow's final report and GDS.
+# (flow/mysid/eco_repair.tcl); then every supply pin joined to its net (flow/mysid/eco_supplies.tcl),
+# the flow's final report and GDS.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mysid/eco
 TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS))
 ECO_PROCS       = flow/mysid/eco_procs.tcl flow/mysid/reserved_tracks.tcl flow/mysid/layer_rc.tcl
@@ -323,13 +324,27 @@ $(TOP_STAMPS)/eco_route.done: $(TOP_STAMPS)/eco_route.key
 	test -s $(TOP_ECO_RESULTS)/eco_route.odb
 	cp $< $@
 
-$(TOP_STAMPS)/eco.key: $(TOP_STAMPS)/eco_route.done FORCE
+$(TOP_STAMPS)/eco_repair.key: $(TOP_STAMPS)/eco_route.done FORCE
 	$(STAGE_KEY) $@ $(TOP_COMMON) --sections ECO --files flow/mysid/eco_repair.tcl $(ECO_PROCS) \
 	  --after $(TOP_STAMPS)/eco_route.done
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key
-	rm -f $(TOP_ECO_RESULTS)/6_* $(TOP_WORK)/logs/asap7/mysid/eco/5_5_* $(TOP_WORK)/logs/asap7/mysid/eco/6_*
+# The repair stage writes 6_1_fill.odb; it is kept as eco_repair.odb for the supplies stage.
+$(TOP_STAMPS)/eco_repair.done: $(TOP_STAMPS)/eco_repair.key
+	rm -f $(TOP_ECO_RESULTS)/6_* $(TOP_ECO_RESULTS)/eco_repair.* $(TOP_WORK)/logs/asap7/mysid/eco/5_5_*
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/mysid/eco_repair.tcl) RUN_LOG_NAME_STEM=5_5_eco_repair
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	mv $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/eco_repair.odb
+	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_repair.sdc
+	cp $< $@
+
+# Supply pins of every cell on VDD and VSS (flow/mysid/eco_supplies.tcl), the final report, GDS
+$(TOP_STAMPS)/eco.key: $(TOP_STAMPS)/eco_repair.done FORCE
+	$(STAGE_KEY) $@ $(TOP_COMMON) --sections ECO --files flow/mysid/eco_supplies.tcl \
+	  --after $(TOP_STAMPS)/eco_repair.done
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key
+	rm -f $(TOP_ECO_RESULTS)/6_* $(TOP_WORK)/logs/asap7/mysid/eco/5_6_* $(TOP_WORK)/logs/asap7/mysid/eco/6_*
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/mysid/eco_supplies.tcl) RUN_LOG_NAME_STEM=5_6_eco_supplies
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
