@@ -308,8 +308,8 @@ top-final: $(TOP_STAMPS)/final.done
 # Timing ECO on the routed database, as a variant of its own, in two stages that each keep their
 # database: clock and setup repair and a reroute of the touched nets (flow/mysid/eco.tcl, to
 # eco_route.odb); then hold and slew repair on the extracted route, a second reroute and refill
-# (flow/mysid/eco_repair.tcl); then every supply pin joined to its net (flow/mysid/eco_supplies.tcl),
-# the flow's final report and GDS.
+# (flow/mysid/eco_repair.tcl); then Vt swaps for slew and every supply pin joined to its net
+# (flow/mysid/eco_extract.tcl, flow/mysid/eco_finish.tcl), the flow's final report and GDS.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mysid/eco
 TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(TOP_RESULTS))
 ECO_PROCS       = flow/mysid/eco_procs.tcl flow/mysid/reserved_tracks.tcl flow/mysid/layer_rc.tcl
@@ -337,14 +337,19 @@ $(TOP_STAMPS)/eco_repair.done: $(TOP_STAMPS)/eco_repair.key
 	mv $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/eco_repair.sdc
 	cp $< $@
 
-# Supply pins of every cell on VDD and VSS (flow/mysid/eco_supplies.tcl), the final report, GDS
+# The repaired database's extraction in a session of its own (flow/mysid/eco_extract.tcl); then
+# Vt swaps on pins over the slew limit and every supply pin joined to its net
+# (flow/mysid/eco_finish.tcl); the final report and GDS.
 $(TOP_STAMPS)/eco.key: $(TOP_STAMPS)/eco_repair.done FORCE
-	$(STAGE_KEY) $@ $(TOP_COMMON) --sections ECO --files flow/mysid/eco_supplies.tcl \
-	  --after $(TOP_STAMPS)/eco_repair.done
+	$(STAGE_KEY) $@ $(TOP_COMMON) --sections ECO --files flow/mysid/eco_extract.tcl flow/mysid/eco_finish.tcl \
+	  $(ECO_PROCS) --after $(TOP_STAMPS)/eco_repair.done
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key
-	rm -f $(TOP_ECO_RESULTS)/6_* $(TOP_WORK)/logs/asap7/mysid/eco/5_6_* $(TOP_WORK)/logs/asap7/mysid/eco/6_*
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/mysid/eco_supplies.tcl) RUN_LOG_NAME_STEM=5_6_eco_supplies
+	rm -f $(TOP_ECO_RESULTS)/6_* $(TOP_ECO_RESULTS)/eco_repair.spef $(TOP_WORK)/logs/asap7/mysid/eco/5_6_* \
+	  $(TOP_WORK)/logs/asap7/mysid/eco/5_7_* $(TOP_WORK)/logs/asap7/mysid/eco/6_*
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/mysid/eco_extract.tcl) RUN_LOG_NAME_STEM=5_6_eco_extract
+	test -s $(TOP_ECO_RESULTS)/eco_repair.spef
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/mysid/eco_finish.tcl) RUN_LOG_NAME_STEM=5_7_eco_finish
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	test -s $(TOP_ECO_RESULTS)/6_final.gds

@@ -1,0 +1,107 @@
+# Last stage of the top's ECO, on the repaired and routed database (eco_repair.odb) with its
+# extraction (eco_repair.spef, flow/mysid/eco_extract.tcl): pins over the slew limit get their
+# driver's SLVT twin, and every cell's supply pins are joined to VDD and VSS. Neither moves a
+# shape: a Vt twin has the same outline and pins, and joining a net to a pin draws nothing.
+# The database then goes to the flow's final report and GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_repair.odb eco_repair.sdc
+source $::env(MYSID_FLOW)/layer_rc.tcl
+set_propagated_clock [all_clocks]
+source $::env(MYSID_FLOW)/eco_procs.tcl
+read_spef $::env(RESULTS_DIR)/eco_repair.spef
+report_slack "repaired route, extracted"
+
+# SLEW BY VT
+# After the repair stage's second route, sign-off read two pins over the 320 ps limit at SS,
+# place20233/Y at 324.1 ps and place20268/Y at 322.4 ps (run make-signoff-126c8b2). The slew
+# repair before that route had judged the new nets on placement estimates. A faster twin of
+# the driver lowers its output slew without a new route; a driver with no twin, or already
+# SLVT, is named and left to sign-off.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  set flagged 0
+  foreach line [split $text \n] {
+    if {![string match "*VIOLATED*" $line]} continue
+    incr flagged
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend found [list $pin $limit $slew]
+    }
+  }
+  if {[llength $found] != $flagged} {
+    utl::error FLW 980 "Slew report: [llength $found] of $flagged violating lines read."
+  }
+  return $found
+}
+set violators [eco_slew_violators]
+utl::info FLW 981 "[llength $violators] pins over their slew limit before the Vt swaps[join [lmap v $violators {format {, %s %.1f ps} [lindex $v 0] [lindex $v 2]}] {}]."
+set swapped 0
+set drivers [dict create]
+foreach violator $violators {
+  set pin [get_pins -quiet [lindex $violator 0]]
+  if {![llength $pin]} {
+    utl::warn FLW 982 "[lindex $violator 0] is not a cell pin; left to sign-off."
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![$iterm isOutputSignal]} {
+    set iterm [[$iterm getNet] getFirstOutput]
+  }
+  if {$iterm eq "NULL"} continue
+  dict set drivers [[$iterm getInst] getName] 1
+}
+foreach name [dict keys $drivers] {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set twin [regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL}]
+  set cell [[ord::get_db] findMaster $twin]
+  if {$twin eq $master || $cell eq "NULL" || [$cell getWidth] != [[$inst getMaster] getWidth]} {
+    utl::warn FLW 982 "$name ($master) has no SLVT twin of its outline; left to sign-off."
+    continue
+  }
+  if {![$inst swapMaster $cell]} {
+    utl::error FLW 983 "$name: swap from $master to $twin refused."
+  }
+  utl::info FLW 984 "$name: $master to $twin."
+  incr swapped
+}
+set violators [eco_slew_violators]
+utl::info FLW 981 "[llength $violators] pins over their slew limit after $swapped Vt swaps[join [lmap v $violators {format {, %s %.1f ps} [lindex $v 0] [lindex $v 2]}] {}]."
+report_slack "after the Vt swaps"
+
+# SUPPLIES
+# The clock tree's own buffers (flow/mysid/clock_trunk.tcl: mysid_trim_clk, mysid_pad_clk, the
+# spine, tap and tile buffers) and the early-leaf trim buffers (eco_trim_clk) are made with
+# odb and were never joined to a supply net: on the ECO's database of run
+# make-signoff-126c8b2, 2,474 cells had VDD and VSS on no net. Sign-off's grid check counted
+# 4,948 such pins, and the own IR-drop check found them drawing 2.154 mW off the grid. The
+# repair stage's global_connect joined none of them, since a database read in a new session
+# here carries no connection rules.
+proc eco_unfed_supply_pins {} {
+  set count 0
+  set example ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] ne "NULL"} continue
+      incr count
+      if {$example eq ""} { set example "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+  return [list $count $example]
+}
+lassign [eco_unfed_supply_pins] before example
+utl::info FLW 978 "Supply pins on no net before: $before (such as $example)."
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+lassign [eco_unfed_supply_pins] after example
+if {$after} {
+  utl::error FLW 979 "$after supply pins are still on no net, such as $example."
+}
+utl::info FLW 978 "Supply pins on no net after global_connect: 0 (of $before before)."
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
