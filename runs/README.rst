@@ -339,3 +339,33 @@ says so.
      -
      -
      - :doc:`2026-12-25-make-signoff-04fb387`
+   * - orderwires-probe
+     - ``mac_tile``
+     - the router's checker on the signed-off tile database, as routed and after one session of extract_parasitics and write_db: 195 markers against at least 74,927 (shorts, spacing, min area); the cause of the ECO's failed second route
+     -
+     -
+     -
+     -
+     - 195 -> 74,927+ (drt::check_drc)
+     -
+     - :doc:`2026-12-26-eco-write-order`
+   * - make-signoff-126c8b2
+     - ``mysid``
+     - the ECO with its database written before the extraction: first route 0 violations in 104.4 min, repair stage (157 early-leaf trims, 11 hold buffers, no RSZ-0074) and its second route 0 violations in 67.8 min; sign-off on it (stopped part-way): timing passes, 2 slew pins over, 4,948 supply pins on no net; clock skew 84.2/61.4 ps, flat slow setup -13.1 ps
+     - +15.18 (flow's final report)
+     - 0
+     - +5.85 (flow's final report)
+     -
+     - 0 (both ECO routes)
+     -
+     - :doc:`2026-12-26-eco-write-order`
+   * - make-signoff-9776157
+     - ``mysid``
+     - the ECO's last stage (2 Vt swaps for slew, 4,948 supply pins joined); top sign-off stopped after timing: slack, clocks, electrical and grid pass but for three outlived pending rows; own checks: clock skew 84.2/61.4 ps, IR drop 1.670%, SLVT 10.34% and net geometry pass, flat slow setup -13.1 ps
+     - +15.18 (flow's final report)
+     - 0
+     - +5.85 (flow's final report)
+     -
+     - 0 (both ECO routes)
+     -
+     - :doc:`2026-12-26-eco-write-order`

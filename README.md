@@ -11,31 +11,33 @@ in a row under a top (`mysid`) with ten SRAMs, in ASAP7 at 1.06 GHz (943 ps).
 
 The design is **not signed off**. The tile `mac_tile` is routed to GDS and
 its full `signoff run` gives SIGNOFF PASS, again in the latest run. The top
-`mysid` is routed to GDS with its timing ECO (`make top-eco`) on top, but
-its sign-off has not passed. The last complete `make signoff` (run
-`make-signoff-b8c905b`, runs/2026-12-25-make-signoff.rst) failed at the top
-on setup (-57.8 ps on a stream input), port skew, pin slew, the clock skew
-across tiles and top, and flat timing.
+`mysid` is routed to GDS with its timing ECO (`make top-eco`), which now
+runs through (run `make-signoff-9776157`,
+runs/2026-12-26-eco-write-order.rst). On that database the top's
+`signoff run` passes slack, clocks, electrical, grid, corners, parasitics,
+sdc, equiv, bench and coverage. Before that run stopped, it asked only for
+the removal of three pending rows that nothing fails under any more. A full
+run with those rows removed was started and did not finish before this
+landing: its drc, lvs, ir, power, routing and gatesim results are not
+known. Of the project's own checks, clock skew across tiles and top (84.2
+ps at SS against 100 ps), IR drop, SLVT share and net geometry pass. Flat
+timing still misses slow setup by 13.1 ps on a stream input.
 
-Since then the top has a clock tree built from the floorplan, a trim of
-its leaves on the route in the ECO, derated tile views and a pinned thread
-count. A second `make signoff` from a clean clone (run
-`make-signoff-98fa896`, runs/2026-12-25-make-signoff-98fa896.rst) gave
-SIGNOFF PASS for the tile again and took the top through the tree report
-(port registers within 13.6 ps of the mean, spread 56.6 ps at SS),
-global and detailed route with no violation, to its routed base, where
-clock skew read 146.4 ps. Its ECO, taken up again in that build folder
-(runs `make-signoff-607d907` and `make-signoff-04fb387`,
-runs/2026-12-25-make-signoff-04fb387.rst), now runs in two stages. The
-first (clock edits, leaf trim, setup and slew repair, one route) routes to
-0 violations in about 100 minutes, and on its route the clock skew across
-tiles and top is 101.0 ps at SS against 100 ps. The second stage (setup and
-hold repair, a second route) has not yet run through: its second detailed
-route failed with millions of violations on the database that the first
-route wrote. So the ECO has no final database, and the top's sign-off and
-own checks have not run on one.
+Three causes were found and fixed on the way:
+- The ECO's first stage wrote its database after extracting it.
+  `extract_parasitics` reorders every net's wires without keeping their
+  geometry, so every later route on that database failed. On the signed-off
+  tile, the router's checker counted 195 markers before such a write and at
+  least 74,927 after it (`runs/probes/orderwires.sh`). `make ci` now fails
+  any flow script that writes a database after extracting one.
+- 2,474 clock-tree buffers made by the project's own scripts had their
+  supply pins on no net. `global_connect` passes over cells held
+  `dont_touch`.
+- Two pins were 2.4 and 4.1 ps over the slew limit.
 
-![Routed mysid of run make-signoff-98fa896 before its ECO, power hidden: the tile row at the top, the SRAMs in the logic below, the feeder band between, 884.5 x 215.7 um](runs/mysid_routed_98fa896.png)
+The ECO's last stage fixes the last two without moving a shape.
+
+![Routed mysid after its ECO (run make-signoff-9776157), outlines only, power hidden: the tile row at the top, the SRAMs in the logic below, 884.5 x 215.7 um](runs/mysid_eco_9776157.png)
 
 ## Targets and results
 
@@ -51,23 +53,26 @@ signed off the tile again and stopped in the top's ECO; figures marked
 04fb387 come from run `make-signoff-04fb387` (commits `04fb387` to
 `3263ba8`, the same build folder), the ECO's first stage. Records are in
 [runs/](runs/README.rst); the earlier ECO run `top-eco-3` (commit `3331993`)
-is in runs/2026-12-25-top-eco3.rst.
+is in runs/2026-12-25-top-eco3.rst. Figures marked 9776157 come from run
+`make-signoff-9776157` (commits `126c8b2` to `9776157` in the same build
+folder: both ECO stages routed again, its last stage, the top's own checks
+and a top sign-off stopped part-way), runs/2026-12-26-eco-write-order.rst.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off, again in 98fa896); top routed base of 98fa896 before its ECO: -22.8 ps setup, -15.5 ps hold (flow's final report); the ECO's first-stage route of 04fb387: +4.2 ps setup, -25.2 ps hold (ECO's view, before its hold repair); top after the ECO: -57.8 ps setup (3 endpoints, TNS -126.0 ps), +2.9 ps hold at FF, -10.6 ps hold in shift mode at SS (sign-off; -11.6 ps and -0.2 ps on the routed base before the ECO) | `signoff run` on each level; run `make-signoff-b8c905b` |
+| core clock | 943 ps at SS, 5% OCV | tile routed: +1.7 ps setup, +3.8 ps hold (sign-off, again in 9776157); top after the ECO of 9776157: sign-off's slack passes in every mode and corner (flow's final report: +15.2 ps setup, +5.9 ps hold); earlier, top after the ECO of b8c905b: -57.8 ps setup, -10.6 ps shift-mode hold | `signoff run` on each level; runs `make-signoff-9776157`, `make-signoff-b8c905b` |
 | tile period at 16 MACs | at most 16,384 cycles | 16,384 with both streams at the tile rate | bench `workload` |
 | MACs per tile | 16 to 24 | 16 (`MAC_LANES` = 2) | bench `workload` |
 | tile cells | 21,000 planned, locked 42,000 | 42,745 after synthesis (47,212 at three lanes), 46,548 placed | runs `tile-synth-1`, `tile-route-1` |
 | top cells | 16,000 planned, locked 32,000 | 44,633 after synthesis, 45,145 placed | run `top-place-4` |
 | tile outline | square, 58% start | 99.36 um, 68.3% routed | run `tile-route-1` |
 | top outline | from the tile | 884.5 x 215.7 um | run `top-place-4` |
-| SLVT share | at most 35% | tile 18.9% routed; top 10.74% after the ECO | `make check-slvt_share` |
+| SLVT share | at most 35% | tile 18.9% routed; top 10.34% after the ECO of 9776157 | `make check-slvt_share` |
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | `make check-hold_buffers` |
 | tile skew, latency | | 46.8 ps, 333 ps | tile sign-off |
-| IR drop | 1% tile, 2% top | tile 0.614% at 25 mW (own check, top's M7 feed); 0.30% in sign-off; both levels together 1.670% (own check, top after the ECO); top's sign-off ir passes | `make check-ir_drop`; sign-off |
-| skew across tiles and top | at most 100 ps | 130.6 ps at SS, 111.8 ps at FF, read flat (top after the ECO; 99.9 ps in `top-eco-3`); 146.4 ps at SS, 105.2 ps at FF on the routed base of 98fa896 before its ECO; 101.0 ps at SS, 69.8 ps at FF on the ECO's first-stage route of 04fb387 | `make check-clock_skew` |
-| flat timing | no negative slack | slow setup -96.0 ps, fast hold -7.1 ps (top after the ECO); slow setup -38.0 ps, fast hold -14.3 ps on the routed base of 98fa896 before its ECO, every pair of neighbouring tiles passing at SS and FF (the misses are between feeder slices and tiles 1, 2 and 6) | `make check-flat_timing` |
+| IR drop | 1% tile, 2% top | tile 0.614% at 25 mW (own check, top's M7 feed); 0.30% in sign-off; top 0.984% VDD, 1.059% VSS, both levels together 1.670% (own check, top after the ECO of 9776157, every cell on its supply nets) | `make check-ir_drop`; sign-off |
+| skew across tiles and top | at most 100 ps | 84.2 ps at SS, 61.4 ps at FF, read flat on the top after the ECO of 9776157 (u_collector register at 556.9 ps to a u_tile2 register at 641.1 ps); 130.6 ps at SS after the ECO of b8c905b | `make check-clock_skew` |
+| flat timing | no negative slack | slow setup -13.1 ps (`s_axis_tdata[4]` to `u_packer/skid_data_q[4]`), fast hold +7.4 ps, every pair of neighbouring tiles and every tile against the top passing (top after the ECO of 9776157); slow setup -96.0 ps, fast hold -7.1 ps after the ECO of b8c905b | `make check-flat_timing` |
 | tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no wire on a reserved track (top after the ECO) | `make check-net_geometry` |
 | power, tile | | 11.32 mW at TT on the workload | tile sign-off |
 | power, top | | 127.3 mW at TT, the eight tiles' 11.32 mW each included | top sign-off, run `make-signoff-b8c905b` |
@@ -125,25 +130,34 @@ Changed since `make-signoff-b8c905b`, and built in run
 - The flow's thread count is pinned at 8; placement and the tree repeat
   exactly (runs/2026-12-25-repeat.rst).
 
-Open (each with its row in signoff/pending):
-- The top's sign-off. Its last figures come from `make-signoff-b8c905b`:
-  setup -57.8 ps at func/SS on `s_axis_tdata[21]` to
-  `u_packer/head_data_q[21]`, port skew of `clk` 76.2 ps against 47.2 ps,
-  11 pins over the slew limit at SS (worst 341.6 ps). The ECO of the
-  closing run has no final database yet (below).
-- The ECO's second stage. Its slew repair stopped with RSZ-0074 on
-  `u_output/u_scaler` nets whose global routes reach only their driver, so
-  that stage no longer repairs slew; its second detailed route then counted
-  2.4 million violations after its first pass and stopped in its
-  connectivity check. The cause is not found; the record lists what comes
-  next.
-- Own checks on the top: clock skew and flat timing. Clock skew is 101.0
-  ps at SS on the ECO's first-stage route (146.4 ps on the routed base);
-  the second stage's early-leaf trim raised the earliest top registers by
-  20.6 ps in a trial without routing. Flat timing on the routed base of
-  `make-signoff-98fa896` misses slow setup by 38.0 ps (`m_axis_tready` to
-  `u_output/m_axis_tdata[18]`) and fast hold by 14.3 ps (`u_feeder/u_slice1`
-  into `u_tile1`); the second stage's hold repair addresses the hold.
+Changed in run `make-signoff-9776157` (runs/2026-12-26-eco-write-order.rst):
+- The ECO's first stage writes `eco_route.odb` before its extraction. Its
+  repair stage then repaired slew, setup and hold with no RSZ-0074. Its
+  second route went to 0 violations in 67.8 minutes.
+- The ECO ends in a stage of its own. `flow/mysid/eco_extract.tcl`
+  extracts in a session that writes no database. `flow/mysid/eco_finish.tcl`
+  gives the drivers of pins over the slew limit their SLVT twins and joins
+  every supply pin to VDD or VSS, lifting `dont_touch` for the join.
+- `make ci` checks that no flow script writes a database after extracting
+  one (`tests/write_order/`, with its bad input).
+
+Open (each with its row in signoff/pending where sign-off or an own check
+still misses):
+- The top's sign-off. On the database of `make-signoff-9776157`, slack,
+  clocks, electrical and grid pass. The run stopped before drc, lvs, ir,
+  power, routing and gatesim reported. Pending rows `mysid:slack`,
+  `mysid:clocks` and `mysid:electrical` are removed, since sign-off asked
+  for that. The full `signoff run` with them removed (started at `5f048be`)
+  had not finished when this landed.
+- Flat timing: slow setup -13.1 ps from `s_axis_tdata[4]` to
+  `u_packer/skid_data_q[4]`. On the same path, the top's own timing passes
+  (+15.2 ps in the flow's final report). The SDC picks its port-budget
+  reference pin at the registers' mean arrival. Read flat, that mean takes
+  in the tiles' registers as well, which arrive later. This cause is a
+  reading of the SDC, not yet shown by a run.
+- The clock tree's own buffers get their supply pins only in the ECO's
+  last stage. Every stage from the tree to the ECO carries them on no net.
+  No check between those stages reads supply pins.
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar.
@@ -192,8 +206,12 @@ routed base in 3 h 32 min. Its ECO's first detailed route met DRT-1231 and
 started again, and the session ended before the ECO finished. Taken up again
 in the same build folder (the stages' keys unchanged, the tile's views
 written again byte-identical), the ECO's first stage routed in 100.3 minutes
-(runs/2026-12-25-make-signoff-04fb387.rst); its second stage has not run
-through.
+(runs/2026-12-25-make-signoff-04fb387.rst). With its database written
+before the extraction (run `make-signoff-9776157`), the ECO ran through in
+the same folder. The first stage's route took 104.4 minutes, the repair
+stage's 67.8 minutes (69.9 minutes on a repeat after a stamp mix-up), and
+the last stage, final report and GDS about 20 minutes. The two routes peaked at
+27.6 and 27.9 GB.
 
 It ran end to end for the first time from a clean clone of `c0a7a32`,
 fast-forwarded to `b8c905b` before the top's placement (the two differ only
