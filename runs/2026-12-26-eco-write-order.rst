@@ -262,5 +262,19 @@ port budgets count from a register clock pin at the mean clock arrival
 (``at_mean_arrival``). Read flat, that mean takes in the tiles' 47,072
 registers, which arrive at 572 to 641 ps against 557 to 600 ps for the top's
 own. The reference pin therefore moves later, and the input delay with it.
-This cause is read from the SDC and from the arrivals above. No run has yet
-tested it.
+A trial tested this (``runs/probes/flat_reference.sh``). It ran the flat
+check at the slow corner with a trial copy of the SDC, in which the budget
+helper's register list leaves out every clock pin under ``u_tile*``. That is
+how sign-off's session of the top measures the mean, since it leaves
+hardened blocks out. Results:
+
+.. code-block:: text
+
+   PASS setup whole design             11.6 ps  s_axis_tdata[4] -> u_packer/skid_data_q[4]$_DFFE_PP_/D
+   PASS hold  whole design             10.0 ps  u_sram_wgt/u_macro/rd_out[56] -> u_engine/stage_b_data[56]$_SDFF_PN0_/D
+
+So the miss comes from where the port budget's reference pin is chosen,
+not from the layout. The project's check still measures the mean over every
+register that it reads, and so it still fails. Making it measure the way the
+sign-off session does needs a change to the check and a fresh run of its
+bad-input test. Neither has been done.

@@ -153,8 +153,10 @@ still misses):
   `u_packer/skid_data_q[4]`. On the same path, the top's own timing passes
   (+15.2 ps in the flow's final report). The SDC picks its port-budget
   reference pin at the registers' mean arrival. Read flat, that mean takes
-  in the tiles' registers as well, which arrive later. This cause is a
-  reading of the SDC, not yet shown by a run.
+  in the tiles' registers as well, which arrive later. A trial took the
+  mean over the top's own registers only, as sign-off's session of the top
+  does (`runs/probes/flat_reference.sh`). With that, the same check read
+  +11.6 ps of slow setup. The check itself is not yet changed.
 - The clock tree's own buffers get their supply pins only in the ECO's
   last stage. Every stage from the tree to the ECO carries them on no net.
   No check between those stages reads supply pins.
