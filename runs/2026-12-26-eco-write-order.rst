@@ -278,3 +278,22 @@ not from the layout. The project's check still measures the mean over every
 register that it reads, and so it still fails. Making it measure the way the
 sign-off session does needs a change to the check and a fresh run of its
 bad-input test. Neither has been done.
+
+The top's full sign-off with the pending list of ``5f048be``
+-------------------------------------------------------------
+
+``signoff run signoff/mysid.toml -j 12 --record --out build/signoff/mysid``
+ran on the same database, from the build folder's checkout of ``5f048be``.
+By the time the repository landed, it had printed PASS for 23 groups and no
+failure (``runs/excerpts/2026-12-26-mysid-5f048be-signoff.txt``):
+
+- size, design, structure, placement, crossings, equiv;
+- bench, coverage, mutants, gatesim;
+- parasitics, electrical, slack, corners, grid;
+- constrained, exceptions, clocks, sdc, macros;
+- power, lvs, ir.
+
+Its drc had started last, after about 19 minutes; in ``make-signoff-b8c905b``
+it took 42 minutes. drc had not reported, and neither had the groups left
+after it. The session's end stopped the run. So that run produced no SIGNOFF
+line, and the top is not signed off.

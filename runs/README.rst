@@ -369,3 +369,13 @@ says so.
      - 0 (both ECO routes)
      -
      - :doc:`2026-12-26-eco-write-order`
+   * - signoff-5f048be
+     - ``mysid``
+     - the top's full signoff run on the database of make-signoff-9776157 with three outlived pending rows removed: 23 groups PASS (timing, clocks, electrical, grid, lvs, ir, power, gatesim, mutants among them), none failed; drc not finished at landing, no SIGNOFF line
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     -
+     - not finished
+     -
+     - :doc:`2026-12-26-eco-write-order`

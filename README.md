@@ -13,13 +13,14 @@ The design is **not signed off**. The tile `mac_tile` is routed to GDS and
 its full `signoff run` gives SIGNOFF PASS, again in the latest run. The top
 `mysid` is routed to GDS with its timing ECO (`make top-eco`), which now
 runs through (run `make-signoff-9776157`,
-runs/2026-12-26-eco-write-order.rst). On that database the top's
-`signoff run` passes slack, clocks, electrical, grid, corners, parasitics,
-sdc, equiv, bench and coverage. Before that run stopped, it asked only for
-the removal of three pending rows that nothing fails under any more. A full
-run with those rows removed was started and did not finish before this
-landing: its drc, lvs, ir, power, routing and gatesim results are not
-known. Of the project's own checks, clock skew across tiles and top (84.2
+runs/2026-12-26-eco-write-order.rst). On that database, with three
+outlived pending rows removed, the top's full `signoff run` (started at
+`5f048be`) reported PASS for 23 groups, timing, clocks, electrical, grid,
+lvs, ir, power, gatesim, equiv and mutants among them, and no failure
+before this landing
+(runs/excerpts/2026-12-26-mysid-5f048be-signoff.txt). Its drc had started
+last and had not finished, so that run gave no SIGNOFF line and the top is
+not signed off. Of the project's own checks, clock skew across tiles and top (84.2
 ps at SS against 100 ps), IR drop, SLVT share and net geometry pass. Flat
 timing still misses slow setup by 13.1 ps on a stream input.
 
@@ -143,12 +144,12 @@ Changed in run `make-signoff-9776157` (runs/2026-12-26-eco-write-order.rst):
 
 Open (each with its row in signoff/pending where sign-off or an own check
 still misses):
-- The top's sign-off. On the database of `make-signoff-9776157`, slack,
-  clocks, electrical and grid pass. The run stopped before drc, lvs, ir,
-  power, routing and gatesim reported. Pending rows `mysid:slack`,
-  `mysid:clocks` and `mysid:electrical` are removed, since sign-off asked
-  for that. The full `signoff run` with them removed (started at `5f048be`)
-  had not finished when this landed.
+- The top's sign-off. On the database of `make-signoff-9776157`, with
+  the pending rows `mysid:slack`, `mysid:clocks` and `mysid:electrical`
+  removed (sign-off asked for that), the full `signoff run` reported PASS
+  for 23 groups and no failure. Its drc, and any group after it, had not
+  reported when this landed, and the run ended with the session. A
+  `make signoff` from a clean checkout of the present commit has not run.
 - Flat timing: slow setup -13.1 ps from `s_axis_tdata[4]` to
   `u_packer/skid_data_q[4]`. On the same path, the top's own timing passes
   (+15.2 ps in the flow's final report). The SDC picks its port-budget
