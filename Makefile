@@ -462,8 +462,10 @@ test-check-ir_drop:
 # the top is built, the top's checks beside the top's sign-off. The flow's own
 # make runs one step at a time (-j1 below), whatever the outer make's -j.
 # Each sign-off writes its figures to runs/signoff.csv (--record), which the
-# record check of later runs compares with.
+# record check of later runs compares with. With RELEASE=1 each sign-off
+# applies the release bars as well (--release), under which an open item fails.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS = --record $(if $(filter 1,$(RELEASE)),--release)
 TILE_CHECKS   = check-scan-tile test-check-scan check-hold_buffers test-check-hold_buffers
 TOP_CHECKS    = check-slvt_share test-check-slvt_share check-net_geometry test-check-net_geometry \
                 check-clock_skew test-check-clock_skew check-flat_timing-slow check-flat_timing-fast \
@@ -480,10 +482,10 @@ signoff-views: tile-abstract $(TOP_FINAL_TARGET)
 	$(MAKE) --no-print-directory views
 
 signoff-tile: tile-abstract
-	signoff run signoff/mac_tile.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/mac_tile
+	signoff run signoff/mac_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mac_tile
 
 signoff-top: tile-abstract $(TOP_FINAL_TARGET)
-	signoff run signoff/mysid.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/mysid
+	signoff run signoff/mysid.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mysid
 
 # Only under make signoff do the checks wait for their databases; run alone,
 # each reads what is built.

@@ -108,9 +108,62 @@ if {[llength $unannotated]} {
 # CONSTRAINTS
 # The SDC measures the registers' mean clock arrival for its port budgets, so
 # the parasitics come first and the tree counts as built.
+#
+# The port budgets hang on the register nearest the mean arrival of the top's
+# registers: sign-off's session of the top reads each tile as a block, and the
+# budget helper that the SDC sources leaves blocks out of the mean. Read flat,
+# the tiles' registers would enter that mean and move the reference. Each time
+# the helper is sourced, its register list is therefore wrapped to leave out
+# every register under a tile instance; the helper's own code is unchanged.
+set ::flat_left_out 0
+proc flat_top_registers {command code result operation} {
+  if {[info commands ::clock_arrival::latencies] eq ""
+      || [string match *flat_left_out* [info body ::clock_arrival::latencies]]} {
+    return
+  }
+  if {[info commands ::clock_arrival::flat_latencies] ne ""} {
+    rename ::clock_arrival::flat_latencies {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::flat_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [flat_latencies $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set under_tile 0
+        foreach tile $::tiles {
+          if {[string match $tile/* $name]} {
+            set under_tile 1
+          }
+        }
+        if {$under_tile} {
+          incr ::flat_left_out
+        } else {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave flat_top_registers
 set ::clock_tree_built 1
 read_sdc $sdc
+trace remove execution source leave flat_top_registers
 set_propagated_clock [all_clocks]
+if {[info commands ::clock_arrival::flat_latencies] eq ""} {
+  fail "the SDC did not source the port budgets' helper, so the reference register was not measured over the top's own registers"
+}
+if {!$::flat_left_out} {
+  fail "no register under [join $tiles {, }] was left out of the port budgets' mean arrival"
+}
+if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
+  fail "the SDC chose no reference register for its port budgets"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock label
+  puts "reference: $clock at $label (mean over the top's own registers; $::flat_left_out tile register latencies left out)"
+}
 
 # PATH GROUPS
 # A tile-to-tile net runs from a register in one tile straight to a register
