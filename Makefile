@@ -463,9 +463,10 @@ test-check-ir_drop:
 # make runs one step at a time (-j1 below), whatever the outer make's -j.
 # Each sign-off writes its figures to runs/signoff.csv (--record), which the
 # record check of later runs compares with. With RELEASE=1 each sign-off
-# applies the release bars as well (--release), under which an open item fails.
+# applies the release bars instead (--release): an open item fails, and the
+# figures are compared with runs/signoff.csv rather than written to it.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_FLAGS = --record $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release,--record)
 TILE_CHECKS   = check-scan-tile test-check-scan check-hold_buffers test-check-hold_buffers
 TOP_CHECKS    = check-slvt_share test-check-slvt_share check-net_geometry test-check-net_geometry \
                 check-clock_skew test-check-clock_skew check-flat_timing-slow check-flat_timing-fast \
