@@ -406,10 +406,11 @@ check-scan-tile:
 test-check-scan:
 	$(SCAN_CHECK)/bad_inputs.py mac_tile --jobs 2 --odb $(TILE_RESULTS)/3_place.odb --work $(TILE_WORK)/scan_shift_bad
 
-# Each tile is modelled by its final netlist
+# The top's final database with its stitch's chain list; each tile is
+# modelled by its final netlist
 check-scan-top:
-	$(SCAN_CHECK)/scan_shift.py mysid --jobs 2 --timeout 7200 --odb $(TOP_RESULTS)/3_place.odb \
-	  --tile-odb $(TILE_RESULTS)/6_final.odb --work $(TOP_WORK)/scan_shift
+	$(SCAN_CHECK)/scan_shift.py mysid --jobs 2 --timeout 7200 --odb $(TOP_FINAL)/6_final.odb \
+	  --chains $(TOP_RESULTS)/scan_chains.txt --tile-odb $(TILE_RESULTS)/6_final.odb --work $(TOP_WORK)/scan_shift
 
 check-slvt_share:
 	$(CHECK_PY) checks/slvt_share/check.py --odb $(TILE_RESULTS)/6_final.odb $(TOP_FINAL)/6_final.odb

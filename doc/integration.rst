@@ -7,11 +7,11 @@ along its south edge, with the feeder band between them. The SoC carries two
 copies on its register ring, told apart by the ring's ``hops`` field, so no
 strap is needed (Mysid-SR interface, Register ring).
 
-The block is not signed off. The figures below come from run
-``make-signoff-b8c905b`` (the top's ECO database,
-``build/mysid/results/asap7/mysid/eco/6_final.odb``, and its sign-off)
-unless another run is named. Where that run misses a budget that the SoC
-relies on, the section says so, and the open items are collected at the end.
+The figures below come from the top's database after its timing ECO in run
+``make-signoff-9776157`` (``build/mysid/results/asap7/mysid/eco/6_final.odb``)
+and from the top's sign-off on it in run ``signoff-a6b2d86``, which gave
+SIGNOFF PASS, unless another run is named. What rests on estimates and what
+is still open are collected at the end.
 
 Outline
 -------
@@ -41,9 +41,9 @@ Pins
 
 Signal pins are placed by the flow within the regions of
 ``flow/mysid/floorplan.py`` (``flow/mysid/pins.tcl``). The placed positions
-are those of the ECO database and are measured from the die's lower left
-corner to the centre of the pin shape, along x on the south edge and along
-y on the west edge.
+are those of the ECO database, measured from
+the die's lower left corner to the centre of the pin shape, along x on the
+south edge and along y on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +196,7 @@ within a rail, with VSS centred at x = 4.16 + 8k um and VDD at
 x = 8.16 + 8k um (k = 0 to 109). Below them lie horizontal M8 straps, also
 1.6 um wide, 10.0 um apart within a rail, VSS at y = 4.16 + 10k um and VDD at
 y = 9.16 + 10k um (k = 0 to 20). The M8 straps are not pins. The grid is set
-in ``flow/mysid/pdn.tcl`` and was read back from the ECO database. The block
-has no supply pin on any other layer.
+in ``flow/mysid/pdn.tcl`` and was read back from the ECO database. The block has no supply pin on any other layer.
 
 .. list-table::
    :header-rows: 1
@@ -206,23 +205,24 @@ has no supply pin on any other layer.
      - value
      - source
    * - power at TT on the workload
-     - 127.3 mW, the eight tiles at 11.32 mW each included
+     - 132.6 mW, the eight tiles at 11.32 mW each included
      - top sign-off
    * - drop budget, bump to cell
      - 3% of the supply, 2% in the top's grid and 1% in each tile
      - locked limits of both levels
    * - drop, own check, both levels
-     - 1.670% (top 1.059% on VSS at ``u_tile3``, tile 0.614%)
+     - 1.670% (top 1.059% on VSS and 0.984% on VDD, tile 0.614%)
      - ``make check-ir_drop``
    * - drop, sign-off
-     - 0.504% on VSS, 0.488% on VDD
+     - 0.664% on VDD (at ``mysid_gates_clk_4``), 0.504% on VSS (at
+       ``u_tile3``)
      - top sign-off
 
 The block's 3% counts from the bumps, so the SoC's drop in the package, the
 bumps and anything above M9 is not part of it and must fit in the rest of
 the chip's budget. The own check feeds the top at the bump model described
 under Estimates and charges the plan's first power estimate (245 mW in all),
-about twice the power that sign-off measured. Sign-off instead takes every
+almost twice the power that sign-off measured. Sign-off instead takes every
 M9 strap as an ideal source. Only the own check models the bumps, so the
 top's 2% is shown only for a bump map at least as dense as the model.
 
@@ -245,26 +245,26 @@ The check is ``make check-net_geometry`` (``checks/net_geometry``). It reads
 the routed databases of the tile and the top, not a LEF. It takes the tile's
 M6 track pattern, marks every third track from the lower edge, and fails on
 any wire, via, supply shape or pin on one of them, in the tile and over each
-tile in the top. On the ECO database it passed, with no shape on any of the
-518 tracks over the eight tiles (67,099 M6 shapes).
+tile in the top. On the ECO database it passed, with no shape on any of the 518 tracks over the eight tiles (67,479
+M6 shapes).
 
 What the SoC sees is the LEF. A track shows open in a LEF when no M6 OBS or
 PIN rectangle overlaps its centre line widened by 0.016 um on either side,
-over the tile row. The tile's LEF of run ``make-signoff-b8c905b`` showed 8
-of the 518 open, because ``write_abstract_lef`` had merged the tile's M6
-shapes into obstructions over the other 510. The tile's abstract now writes
-M6 in detail, which a trial on that run's tile database counted at 518 of
-518 open, and the net-geometry check reads the tile's LEF and fails on a
-hidden track. The top's LEF from ``make views`` shows all 518 open over the
+over the tile row. ``write_abstract_lef`` merges a block's shapes into
+obstructions that cover most tracks (8 of the 518 showed open in run
+``make-signoff-b8c905b``), so the tile's abstract writes M6 in detail. The
+net-geometry check reads the tile's LEF and fails on a hidden track. In run
+``make-signoff-1cac3ca`` it counted 518 of 518 open, with every one of the
+tile's 13,842 M6 shapes under an obstruction or pin. The top's LEF from ``make views`` shows all 518 open over the
 tile row (counted by ``flow/views/abstract_lef.py`` and again by a session
 that reads the finished LEF).
 
 Beyond the tile row the tracks are not reserved. We read the M6 shapes of
-the ECO database on the same tracks in the 24 um west margin and the 4 um
-east margin. The top's M6 supply straps lie on 62 tracks in both margins and
-the ``ring_clk`` wire on one more in the west margin, so 455 of the 518 run
-free from the west edge to the east edge. A bus that enters at the block's
-edge on M6 can use only those 455.
+the ECO database on the same tracks in the
+24 um west margin and the 4 um east margin. The top's M6 supply straps lie
+on 62 tracks in both margins (32 VSS and 30 VDD), and no signal wire lies on
+any of the tracks, so 456 of the 518 run free from the west edge to the east
+edge. A bus that enters at the block's edge on M6 can use only those 456.
 
 Clocks
 ------
@@ -284,12 +284,12 @@ no phase relation between them. Every crossing passes a synchronizer inside.
      - south, M5
      - 943 ps (func), 10 ns (shift)
      - 28.3 ps and 8 ps (func), 300 ps and 8 ps (shift)
-     - 550.1 / 411.5 / 333.6 ps
+     - 574.0 / 445.2 / 371.9 ps
    * - ``ring_clk``
      - west, M4
      - 10 ns
      - 300 ps and 8 ps
-     - 160.5 / 117.5 / 94.1 ps
+     - 161.3 / 118.1 / 94.3 ps
 
 The constraints set no source latency, so both clocks are ideal at the
 pins. On-chip variation is 5% early and late on cells and nets, and 10% on
@@ -300,10 +300,10 @@ Every port budget counts from that mean arrival, not from the clock pin. The
 SoC must therefore clock its own port registers at the block's mean register
 arrival, which means that the block's ``clk`` pin must see the edge earlier
 than the SoC's registers on the stream ports do, by the arrival in the table
-at each corner (550.1 ps at SS). The budgets also assume that the block's
-own port registers sit within 5% of the period (47.2 ps) of the mean. That
-is not met yet, with 76.2 ps at SS and 53 of the 141 port registers over
-(worst ``u_packer/head_data_q[27]``). The SoC's jitter on each clock must
+at each corner (574.0 ps at SS). The budgets also assume that the block's
+own port registers sit within 5% of the period (47.2 ps) of the mean. All
+141 do, the farthest (``u_packer/head_data_q[7]``) by 15.5 ps at SS and
+22.7 ps at FF. The SoC's jitter on each clock must
 fit in the uncertainty above.
 
 Resets
@@ -420,10 +420,9 @@ sign-off's slack on the same database passes shift hold.) In both modes every in
 drivers must be at least that strong and its loads no larger. In func
 ``scan_en`` and ``test_mode`` are held at 0, and in shift both are held at 1.
 
-Run ``make-signoff-b8c905b`` does not meet the func budgets yet. Setup at SS
-misses by 57.8 ps on ``s_axis_tdata[21]`` to ``u_packer/head_data_q[21]``
-(3 endpoints, TNS -126.0 ps), so the input stream needs its data earlier
-than the 425 ps above until that is closed.
+Every budget is met. The smallest margin is on the input stream at SS,
++16.1 ps of setup from ``s_axis_tdata[4]`` to ``u_packer/skid_data_q[4]``.
+Hold at FF has +8.8 ps, on a path inside the block.
 
 Test
 ----
@@ -461,9 +460,9 @@ not. A chain therefore inverts when its share of top flops is odd. The
 stitch (``flow/mysid/scan_stitch.tcl``) writes every chain's order and each
 flop's inversion to ``build/mysid/results/asap7/mysid/base/scan_chains.txt``,
 and this run's file lists 56,655 flops on the nine chains.
-``make check-scan-top`` shifted all nine without a mismatch on the placed
-top of the same run (``3_place.odb``). The ECO database, with its hold
-buffers and clock clones, has not been shifted.
+``make check-scan-top`` shifts all nine through the ECO database, with each
+tile modelled by its final netlist. It passed with no mismatch and every flop
+loaded (14,000 shift cycles, 33 minutes).
 
 Hand-off views
 --------------
@@ -508,11 +507,12 @@ searching the netlist, so the SDC views are written by ``write_sdc`` at SS
 with the reference pins and register lists resolved to names. The timing
 models are written one corner a session, from constraints without
 ``set_driving_cell``. The tile's carry setup and hold checks measured with
-the 5% derates; the top's carry ``write_timing_model``'s nominal checks.
+the 5% derates. ``write_timing_model`` writes nominal checks, so both
+levels measure them again with the derates (``flow/common/derated_checks.tcl``).
 
-A trial of the target on the databases of ``make-signoff-b8c905b`` wrote
-23 views in 10 min 38 s and read every one back; at SS the top's netlist and
-SPEF gave -57.8 ps of setup, as sign-off does on that database.
+In run ``make-signoff-1cac3ca`` the target wrote the 23 views and read every
+one back. At SS the top's netlist and SPEF gave +16.1 ps of setup and
++10.0 ps of hold, the figures of sign-off on the same database.
 
 Estimates
 ---------
@@ -536,16 +536,8 @@ Estimates
 Open items
 ----------
 
-The top's sign-off on the ECO database reads SIGNOFF FAIL in run
-``make-signoff-b8c905b``, with slack, clocks and electrical open. What is
-open and touches integration:
-
-- setup at func/SS, -57.8 ps on the input stream (Port budgets)
-- port skew of ``clk``, 76.2 ps against 47.2 ps (Clocks)
-- 11 pins over the 320 ps slew limit at SS, worst 341.6 ps on ``u_collector``
-- clock skew across tiles and top, 130.6 ps at SS against 100 ps, and flat
-  timing, -96.0 ps of setup on the same input path and -7.1 ps of hold
-  between ``u_feeder/u_slice3`` and ``u_tile3`` (own checks)
-- the tile's LEF, which shows 510 of the 518 reserved M6 tracks blocked
-  (Reserved M6 tracks)
-- the views of a signed-off database (Hand-off views)
+- The figures come from one build folder whose stages were built in
+  several runs, each stage rebuilt only when the content of its inputs
+  changed. The same rebuild in a single ``make signoff`` from a clean
+  checkout has not finished.
+- The SRAM views and the bump model are estimates (Estimates).
