@@ -486,7 +486,9 @@ signoff-views: tile-abstract $(TOP_FINAL_TARGET)
 signoff-tile: tile-abstract
 	signoff run signoff/mac_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mac_tile
 
-signoff-top: tile-abstract $(TOP_FINAL_TARGET)
+# The top's levels and power checks read the tile's own verdict, so the
+# tile's sign-off must have finished first
+signoff-top: tile-abstract $(TOP_FINAL_TARGET) signoff-tile
 	signoff run signoff/mysid.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mysid
 
 # Only under make signoff do the checks wait for their databases; run alone,
