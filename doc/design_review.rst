@@ -132,7 +132,8 @@ where it stands. "Closed" means that the named bench run passed on commit
        writes) and ``min_reset`` (``rst_n`` at every ``clk`` cycle of a
        weight write, the cut words repaired); the reset-structure check of
        ``crossings``
-     - partly: crossings check open
+     - closed: sign-off ``crossings`` passed 7 of 7 on the top after its
+       ECO (run ``signoff-a6b2d86``), ``reset/rst_n`` among them
    * - 11
      - Software writes half of a new blend table without committing, and
        ``rst_n`` pulses alone. The recovery copy takes the shadows, so the

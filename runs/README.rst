@@ -379,3 +379,63 @@ says so.
      - not finished
      -
      - :doc:`2026-12-26-eco-write-order`
+   * - flat-reference-e238db1
+     - both
+     - the flat-timing check with its port-budget reference over the top's own registers, on the ECO's database of make-signoff-9776157: PASS at SS and FF (was -13.1 ps at SS)
+     - +11.6 (flat)
+     - 0
+     - +7.4 (flat, FF)
+     -
+     -
+     -
+     - :doc:`2026-12-26-flat-reference`
+   * - signoff-a6b2d86
+     - ``mysid``
+     - the top's full signoff run with ``--record`` on the ECO's database of make-signoff-9776157: SIGNOFF PASS, 28 passed
+     - +16.1
+     - 0
+     - +8.8
+     -
+     - 0
+     - 8,670 (59,465 cells)
+     - :doc:`2026-12-26-release`
+   * - make-signoff-1cac3ca
+     - both
+     - ``make signoff RELEASE=1`` in the same folder, no stage rebuilt: every own check, bad-input test and view passed; both sign-offs SIGNOFF ERROR (``--record`` beside ``--release``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-26-release`
+   * - make-signoff-9747b87
+     - both
+     - ``make signoff RELEASE=1``: tile SIGNOFF PASS (27); top SIGNOFF FAIL, levels and record, because its sign-off ran beside the tile's and found no tile verdict
+     - +16.1
+     - 0
+     - +8.8
+     -
+     - 0
+     -
+     - :doc:`2026-12-26-release`
+   * - make-signoff-202d134
+     - both
+     - release run, ``make signoff RELEASE=1``: SIGNOFF PASS at both levels under the release bars (tile 27, top 29 passed), every own check, bad-input test and view passing
+     - tile +1.7, top +16.1
+     - 0
+     - tile +3.8, top +8.8
+     -
+     - 0
+     - tile 6,417 (46,548 cells), top 8,670 (59,465 cells)
+     - :doc:`2026-12-26-release`
+   * - make-signoff-e238db1
+     - both
+     - ``make signoff`` from a clean clone of e238db1, started 10:35; at landing in the top's detailed route; equal byte for byte to the released folder through the top's tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-26-release`
