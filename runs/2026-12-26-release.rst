@@ -176,10 +176,23 @@ Not run or not shown
   LEF, Liberty and netlist, the tile's GDS apart from the dates in its
   headers, and the top's synthesis, floorplan, placement and tree databases
   (``runs/probes/compare_builds.sh``).
-- Hold cells remain on the stream inputs. The worst setup path above passes
-  two, one from the ECO's hold repair and one from before the route. Neither
-  the count of hold cells on every stream input nor the smallest hold that
-  each input path needs has been read.
+- Hold cells remain on the stream inputs (``runs/probes/stream_hold_cells.py``,
+  which counts the HB cells between each ``s_axis_*`` input and its first
+  logic cell):
+
+  ==========================  ===========================  ==========
+  database                    inputs with hold cells       hold cells
+  ==========================  ===========================  ==========
+  ``base/3_place.odb``        0 of 42                      0
+  ``base/4_cts.odb``          42 of 42                     68
+  ``base/6_final.odb``        42 of 42                     68
+  ``eco/6_final.odb``         40 of 42                     48
+  ==========================  ===========================  ==========
+
+  Of the 48, 27 are the clock-tree stage's, under ``u_packer``, which the
+  ECO's name match passed over, and 21 are the ECO's own. The smallest hold
+  that each input path needs has not been read, so it is not known how many
+  of them the FF hold of the input budget calls for.
 - The lock group is N/A in these runs, because the build folder has no
   locked files beside it. ``signoff run --only lock`` passes at both levels
   in the repository.
