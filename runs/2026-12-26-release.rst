@@ -189,8 +189,8 @@ Not run or not shown
   ``eco/6_final.odb``         40 of 42                     48
   ==========================  ===========================  ==========
 
-  Of the 48, 27 are the clock-tree stage's, under ``u_packer``, which the
-  ECO's name match passed over, and 21 are the ECO's own. The smallest hold
+  Of the 48, 26 are the clock-tree stage's, under ``u_packer``, which the
+  ECO's name match passed over, and 22 are the ECO's own. The smallest hold
   that each input path needs has not been read, so it is not known how many
   of them the FF hold of the input budget calls for.
 - The lock group is N/A in these runs, because the build folder has no

@@ -100,9 +100,9 @@ Open:
   `e238db1` and had reached the top's detailed route at this landing.
 - Hold cells remain on the stream inputs: 48 on 40 of the 42
   (`runs/probes/stream_hold_cells.py`), two of them on the worst setup path
-  (`s_axis_tdata[4]`, +16.1 ps). 27 come from the clock-tree stage's hold
+  (`s_axis_tdata[4]`, +16.1 ps). 26 come from the clock-tree stage's hold
   repair and lie under `u_packer`. The ECO takes stream-input hold cells off
-  by name (`hold*`) and so kept them as plain buffers. The other 21 are the
+  by name (`hold*`) and so kept them as plain buffers. The other 22 are the
   ECO's own hold repair's.
 - The clock tree's own buffers get their supply pins only in the ECO's last
   stage (`flow/mysid/eco_finish.tcl`, which fails if any is left
