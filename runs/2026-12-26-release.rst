@@ -170,8 +170,9 @@ Not run or not shown
 - The build folder was built in several runs across sessions. A single
   ``make signoff`` from a clean checkout (run ``make-signoff-e238db1``)
   started at ``e238db1`` at 10:35 and had reached the top's detailed route
-  at this landing (its global route was held from 13:00 to 14:16 to keep
-  its router beside the release run within memory). As far as it came, its
+  at this landing (it was held twice, about 35 minutes inside its global
+  route and from 12:57 to 14:16 after it, to keep its detailed router from
+  running beside the sign-offs of the release runs). As far as it came, its
   results equal the released folder's byte for byte: the tile's database,
   LEF, Liberty and netlist, the tile's GDS apart from the dates in its
   headers, and the top's synthesis, floorplan, placement and tree databases
