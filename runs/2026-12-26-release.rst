@@ -169,14 +169,16 @@ Not run or not shown
 
 - The build folder was built in several runs across sessions. A single
   ``make signoff`` from a clean checkout (run ``make-signoff-e238db1``)
-  started at ``e238db1`` at 10:35 and had reached the top's detailed route
-  at this landing (it was held twice, about 35 minutes inside its global
+  started at ``e238db1`` at 10:35 and had routed the top at this landing
+  (0 violations, 94.6 minutes, 25.6 GB; route stamp at 15:51) (it was held twice, about 35 minutes inside its global
   route and from 12:57 to 14:16 after it, to keep its detailed router from
   running beside the sign-offs of the release runs). As far as it came, its
   results equal the released folder's byte for byte: the tile's database,
   LEF, Liberty and netlist, the tile's GDS apart from the dates in its
-  headers, and the top's synthesis, floorplan, placement and tree databases
-  (``runs/probes/compare_builds.sh``).
+  headers, and the top's synthesis, floorplan, placement and tree databases,
+  and its routed ``5_route.odb`` (``runs/probes/compare_builds.sh``). Its
+  ``5_1_grt.odb`` differs, 8 bytes longer; the cause has not been looked
+  into.
 - Hold cells remain on the stream inputs (``runs/probes/stream_hold_cells.py``,
   which counts the HB cells between each ``s_axis_*`` input and its first
   logic cell):

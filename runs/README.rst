@@ -431,7 +431,7 @@ says so.
      - :doc:`2026-12-26-release`
    * - make-signoff-e238db1
      - both
-     - ``make signoff`` from a clean clone of e238db1, started 10:35; at landing in the top's detailed route; equal byte for byte to the released folder through the top's tree
+     - ``make signoff`` from a clean clone of e238db1, started 10:35; the top routed at 15:51 (0 violations); equal byte for byte to the released folder through the routed top, but for the global route's database (8 bytes)
      -
      -
      -
