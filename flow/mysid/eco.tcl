@@ -92,6 +92,8 @@ utl::info FLW 966 [format "Leaf trim: registers' mean %.1f ps, latest leaf %.1f 
 # The routing stage put hold cells on the stream inputs for port registers that the routed tree
 # clocked behind the mean, and each one costs the input's setup. With the leaves in step again
 # they come out, and the hold repair on the extracted route puts back only what it still needs.
+# The tree stage's repair names a cell after its load's module (u_packer/hold24782), so the
+# match is on the last part of the name.
 set stream_holds 0
 foreach bterm [$block getBTerms] {
   if {![string match s_axis_* [$bterm getName]]} continue
@@ -104,7 +106,7 @@ foreach bterm [$block getBTerms] {
         set inst [$sink getInst]
         if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
-        if {![string match hold* [$inst getName]]} {
+        if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
           lappend next $output
           continue
         }
