@@ -47,6 +47,49 @@ def heavy_east_outputs(source, target):
     return len(heavy), changed
 
 
+def inlined_sdc(target):
+    # The functional SDC as one file, with the port budgets' helper pasted in
+    # where it was sourced: no source command runs, so the check cannot wrap
+    # the helper's register list
+    constraints = os.path.join(ROOT, "constraints")
+    helper_line = "source /opt/signoff/sdc.tcl"
+    top = open(os.path.join(constraints, "mysid.sdc")).read()
+    if helper_line not in top:
+        raise SystemExit("MISS the SDC does not source the port budgets' helper")
+    top = top.replace(helper_line, open("/opt/signoff/sdc.tcl").read())
+    functional = open(os.path.join(constraints, "mysid_func.sdc")).read()
+    include = re.search(r"^source .*mysid\.sdc\]\s*$", functional, re.MULTILINE)
+    if not include:
+        raise SystemExit("MISS the functional SDC does not source mysid.sdc")
+    open(target, "w").write(functional[:include.start()] + top + functional[include.end():])
+
+
+def empty_tile(source, target):
+    # The tile's netlist with its ports and none of its cells: no register
+    # stands under a tile instance
+    text = open(source).read()
+    header = re.search(r"^module mac_tile\b.*?\);", text, re.MULTILINE | re.DOTALL)
+    if not header:
+        raise SystemExit("MISS no module mac_tile in the tile's netlist")
+    body = text[header.end():text.index("endmodule", header.end())]
+    ports = [line for line in body.splitlines() if re.match(r"\s*(input|output|inout)\b", line)]
+    if not ports:
+        raise SystemExit("MISS no port declarations in the tile's netlist")
+    open(target, "w").write(header.group(0) + "\n" + "\n".join(ports) + "\nendmodule\n")
+
+
+def guard_case(label, environment, message):
+    code, figure, output = run_check(environment)
+    fired = f"FAIL flat_timing: {message}" in output
+    print(f"{label}: check exited {code}, figure {figure}")
+    if code != 0 and fired:
+        print(f"ok   the check fails with: {message}")
+        return True
+    print(output[-1500:])
+    print(f"MISS the check did not fail with: {message}")
+    return False
+
+
 def main():
     if "FLAT_TIMING_TILE_SPEF" not in os.environ:
         sys.exit("MISS set the check's FLAT_TIMING_* variables")
@@ -70,10 +113,24 @@ def main():
     for line in failures[:8]:
         print(f"    {line}")
     neighbours = any(re.match(r"FAIL (setup|hold)\s+u_tile\d and u_tile\d", line) for line in failures)
-    if code != 0 and after is not None and after < before and neighbours:
-        print("ok   the check fails on the heavy tile outputs")
+    heavy = code != 0 and after is not None and after < before and neighbours
+    print("ok   the check fails on the heavy tile outputs" if heavy
+          else "MISS the check did not fail on the heavy tile outputs")
+
+    # The guards on the port budgets' reference register
+    with tempfile.TemporaryDirectory(dir=work) as folder:
+        sdc = os.path.join(folder, "mysid_func_inlined.sdc")
+        inlined_sdc(sdc)
+        unwrapped = guard_case("SDC with the helper pasted in", dict(os.environ, FLAT_TIMING_SDC=sdc),
+                               "the SDC did not source the port budgets' helper")
+        netlist = os.path.join(folder, "mac_tile_empty.v")
+        empty_tile(os.environ["FLAT_TIMING_TILE_NETLIST"], netlist)
+        no_tile_registers = guard_case("tile netlist without cells",
+                                       dict(os.environ, FLAT_TIMING_TILE_NETLIST=netlist),
+                                       "no register under")
+    if heavy and unwrapped and no_tile_registers:
         sys.exit(0)
-    sys.exit("MISS the check did not fail on the heavy tile outputs")
+    sys.exit("MISS the check passed at least one bad input")
 
 
 main()

@@ -111,8 +111,6 @@ Open:
   stage (`flow/mysid/eco_finish.tcl`, which fails if any is left
   unconnected). Every stage from the tree to the ECO carries them on no net,
   and no check between those stages reads supply pins.
-- The flat-timing check's guards on its port-budget reference (helper not
-  sourced, no tile register left out) have no bad input of their own.
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar (26 of 30).
