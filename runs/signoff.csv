@@ -15,17 +15,17 @@ mac_tile,timed_endpoints,30083
 mac_tile,wire_length_um,223264
 mysid,bench_macs_per_tile,16
 mysid,bench_tile_cycles,16384
-mysid,cell_area_um2,8669.52
+mysid,cell_area_um2,8668.8
 mysid,core_area_um2,186072
 mysid,die_area_um2,190806
 mysid,excepted_endpoints,2100
 mysid,exceptions,10
-mysid,hold_slack_ns,0.008827
+mysid,hold_slack_ns,0.007102
 mysid,max_delays_ns,10.943
 mysid,period_ns,0.943
-mysid,power_mw,132.583
-mysid,setup_slack_ns,0.016139
+mysid,power_mw,132.587
+mysid,setup_slack_ns,0.018868
 mysid,synth_cells,44615
 mysid,tile_cycles_at_16_macs,16384
 mysid,timed_endpoints,45869
-mysid,wire_length_um,934444
+mysid,wire_length_um,934148
