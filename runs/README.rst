@@ -439,3 +439,13 @@ says so.
      -
      -
      - :doc:`2026-12-26-release`
+   * - make-signoff-64a3595
+     - both
+     - closing run: the clean build of make-signoff-e238db1 carried on in the same folder at 64a3595 (``make top-final``, then ``make signoff``); SIGNOFF PASS at both levels (tile 26, top 28 passed), every own check, bad-input test and view passing; make's exit status 0
+     - tile +1.7, top +18.9
+     - 0
+     - tile +3.8, top +7.1
+     -
+     - 0
+     - tile 6,417 (46,548 cells), top 8,669 (59,455 cells)
+     - :doc:`2026-12-26-closing-run`

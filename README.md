@@ -9,63 +9,55 @@ in a row under a top (`mysid`) with ten SRAMs, in ASAP7 at 1.06 GHz (943 ps).
 
 ![Routed mac_tile, 99.36 um square](runs/mac_tile_routed.png)
 
-**Release 1.0**, commit `202d134` (run `make-signoff-202d134`). Both
-levels give SIGNOFF PASS under the release bars (`signoff run --release`:
-`mac_tile` 27 passed, `mysid` 29 passed, nothing open), and every check of
-the project's own passes on the same databases: clock skew across tiles and
-top, flat timing at both corners, net geometry and the reserved M6 tracks,
-hold-buffer and SLVT shares, IR drop of both levels, and scan shift of
-tile and top. The four-state reset check passes in CI. The pending list is
-empty.
+**Signed off** by the closing run `make-signoff-64a3595`: one `make
+signoff` build from a clean clone gave `SIGNOFF PASS mac_tile: 26 passed`
+and `SIGNOFF PASS mysid: 28 passed`, with make's exit status 0. Every check
+of the project's own passes on the same databases: clock skew across tiles
+and top, flat timing at both corners, net geometry and the reserved M6
+tracks, hold-buffer and SLVT shares, IR drop of both levels, and scan shift
+of tile and top. Every bad-input test in that run failed its bad input;
+the top's scan shift has no bad input of its own.
+The four-state reset check passes in CI. The pending list is empty.
+The build takes about seven and a half hours of machine time, so it ran over
+two sessions in one folder. Every stage is keyed by its inputs' content,
+and the second session went on from the first one's last stage. The clone was
+pulled from commit `e238db1` to `64a3595` in between, which changed only
+the ECO's first stage (runs/2026-12-26-closing-run.rst).
 
-The requirements count a design as signed off once a single `make signoff`
-from a clean checkout gives this result. The released databases were
-instead built by several runs in one build folder, each stage rebuilt only
-when the content of its inputs changed, because the whole build takes about
-eight hours. A clean rebuild (run `make-signoff-e238db1`) has started and
-matches the released folder byte for byte as far as it has come, through
-the top's detailed route. Until it finishes, the sign-off rests on that
-folder.
+**Release 1.0**, commit `202d134` (run `make-signoff-202d134`), passed
+`signoff run --release` at both levels on the databases of an earlier build
+(`make-signoff-9776157`). Its ECO left 26 more hold cells on the stream
+inputs. The closing run's databases have not yet been through a release
+run.
 
-![Routed mysid after its ECO (run make-signoff-9776157), outlines only, power hidden: the tile row at the top, the SRAMs in the logic below, 884.5 x 215.7 um](runs/mysid_eco_9776157.png)
+![Routed mysid from the closing run (make-signoff-64a3595), outlines only, power hidden: the tile row at the top, the SRAMs in the logic below, 884.5 x 215.7 um](runs/mysid_closing_64a3595.png)
 
 ## Targets and results
 
-The figures come from one build folder, built from committed files in run
-`make-signoff-9776157` (the tile from commit `98fa896`, the top through its
-ECO from commits `98fa896` to `9776157`, every stage keyed by the content of
-its inputs). On that build:
-- run `signoff-a6b2d86`: the top's `signoff run` with `--record`, SIGNOFF
-  PASS, which wrote the top's figures to runs/signoff.csv;
-- run `make-signoff-202d134`: `make signoff RELEASE=1` at commit `202d134`,
-  the release run, with `signoff run --release` on both levels, every own
-  check with its bad-input test, and the views, all passing.
-
-The stage keys of that folder were found equal to those of commit
-`1cac3ca`, and no stage was rebuilt for these runs. Two earlier release
-runs in the same folder failed on the Makefile, not the design
-(runs/2026-12-26-release.rst). The bench, coverage and
-mutant figures are those of the sign-off runs. Records are in
-[runs/](runs/README.rst), and the release run's is
-runs/2026-12-26-release.rst.
+The figures come from the closing run `make-signoff-64a3595`, a clean
+build from commit `e238db1` through the top's route and from `64a3595` on
+(runs/2026-12-26-closing-run.rst). Its sign-offs ran with `--record` and
+wrote the top's figures to runs/signoff.csv (commit `87e05e2`); the tile's
+were unchanged. The bench, coverage and mutant figures are those of the
+sign-off runs. Records are in [runs/](runs/README.rst).
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | tile: +1.7 ps setup at SS, +3.8 ps hold; top: +16.1 ps setup at SS (`s_axis_tdata[4]` to `u_packer/skid_data_q[4]`), +8.8 ps hold at FF, every mode and corner passing | `signoff run` on each level |
+| core clock | 943 ps at SS, 5% OCV | tile: +1.7 ps setup at SS, +3.8 ps hold; top: +18.9 ps setup at SS (`m_axis_tready` to `u_output/m_axis_tdata[18]`), +7.1 ps hold at FF (`s_axis_tdata[26]`), every mode and corner passing | `signoff run` on each level |
 | tile period at 16 MACs | at most 16,384 cycles | 16,384 with both streams at the tile rate | bench `workload` |
 | MACs per tile | 16 to 24 | 16 (`MAC_LANES` = 2) | bench `workload` |
 | tile cells | 21,000 planned, locked 42,000 | 42,745 after synthesis (47,212 at three lanes), 46,548 placed and routed | tile sign-off; run `tile-synth-1` |
-| top cells | 16,000 planned, locked 32,000 | 44,615 after synthesis, 59,465 after the ECO (clock tree, buffers, taps) | top sign-off |
+| top cells | 16,000 planned, locked 32,000 | 44,615 after synthesis, 59,455 after the ECO (clock tree, buffers, taps) | top sign-off |
 | tile outline | square, 58% start | 99.36 um, 68.3% | tile sign-off |
 | top outline | from the tile | 884.5 x 215.7 um, 54.5% | top sign-off |
 | SLVT share | at most 35% | tile 18.90%, top 10.34% | `make check-slvt_share` |
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | `make check-hold_buffers` |
 | tile skew, latency | | 46.8 ps, 333 ps | tile sign-off |
-| port skew | 5% of the period (47.2 ps) | tile 23.7 ps; top 22.7 ps at FF, 15.5 ps at SS, 0 of 141 port registers over | sign-off `clocks` |
-| skew across tiles and top | at most 100 ps | 84.2 ps at SS, 61.4 ps at FF, read flat (a `u_collector` register at 556.9 ps to a `u_tile2` register at 641.1 ps) | `make check-clock_skew` |
-| flat timing | no negative slack | SS: +11.6 ps setup (`s_axis_tdata[4]`), +10.0 ps hold; FF: +7.4 ps hold, +203.9 ps setup; every pair of neighbouring tiles (worst +368.1 ps setup at SS, +46.1 ps hold at FF) and every tile against the top (worst +78.6 ps setup, +8.7 ps hold) passing | `make check-flat_timing` |
-| tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no shape on the 518 reserved tracks (67,479 M6 shapes over the tiles); the tile's LEF shows all 518 open | `make check-net_geometry` |
-| IR drop | 1% tile, 2% top | own check: tile 0.614%, top 1.059% VSS and 0.984% VDD, 1.670% together against 3%; sign-off: tile 0.30%, top 0.66% | `make check-ir_drop`; sign-off `ir` |
+| port skew | 5% of the period (47.2 ps) | tile 23.7 ps; top 22.6 ps at FF, 15.3 ps at SS, 0 of 141 port registers over | sign-off `clocks` |
+| skew across tiles and top | at most 100 ps | 81.8 ps at SS, 61.0 ps at FF, read flat (a `u_settings` register at 559.1 ps to a `u_tile2` register at 640.9 ps) | `make check-clock_skew` |
+| flat timing | no negative slack | SS: +20.0 ps setup, +10.1 ps hold; FF: +7.4 ps hold, +203.9 ps setup; every pair of neighbouring tiles (worst +368.0 ps setup at SS, +46.1 ps hold at FF) and every tile against the top (worst +78.6 ps setup at SS, +8.8 ps hold at FF) passing | `make check-flat_timing` |
+| tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no shape on the 518 reserved tracks (67,599 M6 shapes over the tiles); the tile's LEF shows all 518 open | `make check-net_geometry` |
+| IR drop | 1% tile, 2% top | own check: tile 0.614%, top 1.059% VSS and 0.985% VDD, 1.670% together against 3%; sign-off: tile 0.30%, top 0.66% | `make check-ir_drop`; sign-off `ir` |
 | power, tile | | 11.32 mW at TT on the workload | tile sign-off |
 | power, top | | 132.6 mW at TT, the eight tiles' 11.32 mW each included (an estimate: the SRAMs' power is their Liberty's and the plan's 1.5 mW) | top sign-off |
 | bench | every run passes | 12 of 12 on RTL; gate-level 24 of 24 on the top's synthesized and final netlists, each from three random starts and from all ones | sign-off `bench`, `gatesim` |
@@ -84,33 +76,31 @@ Closed:
 - the full RTL of both levels (rtl/), frozen at commit `cd77d1f`, and the
   self-checking bench (tb/) with resets at every cycle of each transfer
   between clocks and from random starts;
-- both levels routed to GDS from committed files, the top with its timing
-  ECO, and the sign-off of both levels under the release bars
-  (`make signoff RELEASE=1`, run `make-signoff-202d134`);
+- closure: one `make signoff` from a clean clone gave SIGNOFF PASS at both
+  levels with every own check passing (run `make-signoff-64a3595`);
+- release 1.0 under the release bars (`make signoff RELEASE=1`, run
+  `make-signoff-202d134`), on the databases of the build before;
 - the project's own checks (checks/), each with a bad-input test, all
-  passing on the released databases;
+  passing on the closing run's databases;
 - `make views`, which writes the hand-off views of both levels with a
   manifest and reads each one back, and the CI below.
 
 Open:
-- The same result from a single `make signoff` on a clean checkout. The
-  released databases were built in one build folder by several runs, each
-  stage rebuilt only when the content of its inputs changed. A clean
-  rebuild takes about eight hours, more than one working session on this
-  machine. Run `make-signoff-e238db1` started it from a clean clone of
-  `e238db1` and had routed the top (0 violations, 94.6 minutes) at this
-  landing. Its routed database equals the released folder's byte for
-  byte.
-- Hold cells remain on the stream inputs: 48 on 40 of the 42
-  (`runs/probes/stream_hold_cells.py`), two of them on the worst setup path
-  (`s_axis_tdata[4]`, +16.1 ps). 26 come from the clock-tree stage's hold
-  repair and lie under `u_packer`. The ECO takes stream-input hold cells off
-  by name (`hold*`) and so kept them as plain buffers. The other 22 are the
-  ECO's own hold repair's.
+- A release run on the closing run's databases.
+- Hold cells remain on the stream inputs: 43 on 41 of the 42
+  (`runs/probes/stream_hold_cells.py`), all from the ECO's hold repair on
+  the extracted route. Each input's minimum delay is 0.0 ps from the port
+  budgets' reference register, so the hold time of a register at the mean
+  calls for about one such cell an input. The worst hold path of the design
+  is one of them (`s_axis_tdata[26]`, +7.1 ps at FF). So the aim of no
+  hold cell on a stream input is not met. The tree stage's repair still puts
+  98 there, which the ECO takes off before its own repair.
 - The clock tree's own buffers get their supply pins only in the ECO's last
   stage (`flow/mysid/eco_finish.tcl`, which fails if any is left
   unconnected). Every stage from the tree to the ECO carries them on no net,
   and no check between those stages reads supply pins.
+- The top's scan-shift check has no bad input of its own; the checker's
+  bad inputs run on the tile.
 - Five mutants survive that no port can see; each is argued in tb/README.rst,
   and the accumulator enable stuck at 1 is proved equivalent (tb/proof/).
   The all-module score sits exactly at its bar (26 of 30).
@@ -119,6 +109,14 @@ RTL changes after the freeze need a reason from a report, a review or a
 failing test.
 
 Recent changes, with their records in runs/:
+- The ECO takes the tree stage's hold cells under `u_packer` off the stream
+  inputs too: it matches the last part of a cell's name. Setup at SS rose
+  from +16.1 to +18.9 ps, and no stream input is among the 15 worst setup
+  paths (runs/2026-12-26-closing-run.rst).
+- The flat-timing check's bad-input test also feeds its two guards on the
+  port budgets' reference: an SDC with the helper pasted in, and a tile
+  netlist without cells. Each fails with its guard's message on the
+  release databases.
 - The ECO writes its route database before extracting it; extraction
   reorders every net's wires without keeping their geometry, which broke
   every later route (runs/2026-12-26-eco-write-order.rst). `make ci` fails
@@ -172,26 +170,23 @@ because the top's detailed router holds up to 28 GB on a machine of 47 GB.
 
 Every stage has a key of its inputs' content and rebuilds only when that
 key changes, so a build folder that outlives a session goes on from the
-stage where it stopped. The released databases were built so, in the
-folder of run `make-signoff-9776157`, over three sessions:
-- the tile to its views in 36 minutes and to SIGNOFF PASS 16 minutes later,
-  the top through placement (28 minutes), the tree (10 minutes), global
-  route (28 minutes) and detailed route (93 minutes, 25.6 GB) in run
-  `make-signoff-98fa896`;
-- the ECO's first stage with its route (104.4 minutes, 27.6 GB), its repair
-  stage with its route (67.8 minutes, 27.9 GB), and its last stage, final
-  report and GDS (about 20 minutes) in run `make-signoff-9776157`;
-- the sign-offs (the top's about 40 minutes, most of it drc; the tile's
-  about 25 minutes), the checks (the longest, the top's scan shift, 33
-  minutes) and the views.
+stage where it stopped. The closing run `make-signoff-64a3595` took:
+- the tile to its views and abstract, 39 minutes;
+- the top's synthesis to its tree, 46 minutes;
+- the top's global and detailed route, about 2 hours (detailed route 94.6
+  minutes, 25.6 GB);
+- the final report and GDS, 10 minutes;
+- the ECO's three stages, 3 hours 5 minutes (its two detailed routes 99.2
+  and 65.5 minutes, up to 27.7 GB);
+- the top's sign-off, checks and views, 50 minutes; the tile's sign-off
+  and checks ran beside the ECO.
 
-That comes to about 8 hours 20 minutes on this machine. The clean rebuild
-of run `make-signoff-e238db1` reproduced the folder byte for byte as far as
-it had come at this landing: the tile's database, LEF, Liberty and netlist,
-its GDS apart from the dates in its headers, and the top's synthesis,
-floorplan, placement, tree and routed databases
-(`runs/probes/compare_builds.sh`). Only the global route's database
-differs, by 8 bytes, which has not been looked into.
+That comes to about 7 hours 30 minutes on this machine, without the two
+holds and the gap between sessions (runs/2026-12-26-closing-run.rst). Up
+to the top's route, its databases equal those of the release folder byte
+for byte (`runs/probes/compare_builds.sh`). The global route's database is
+the one exception: one list in it holds an entry more (8 bytes), and the
+routed database it leads to is the same.
 
 ## Layout
 
