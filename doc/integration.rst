@@ -7,10 +7,12 @@ along its south edge, with the feeder band between them. The SoC carries two
 copies on its register ring, told apart by the ring's ``hops`` field, so no
 strap is needed (Mysid-SR interface, Register ring).
 
-The figures below come from the top's database after its timing ECO in run
-``make-signoff-9776157`` (``build/mysid/results/asap7/mysid/eco/6_final.odb``)
-and from the top's sign-off on it in run ``signoff-a6b2d86``, which gave
-SIGNOFF PASS, unless another run is named. What rests on estimates and what
+The figures below come from the top's database after its timing ECO in the
+closing run ``make-signoff-64a3595``
+(``build/mysid/results/asap7/mysid/eco/6_final.odb``), and from that run's
+sign-off of the top, which gave SIGNOFF PASS, unless another run is named.
+The release run ``make-signoff-87e05e2`` (release 1.1) passed ``signoff run --release`` at both
+levels on the same databases. What rests on estimates and what
 is still open are collected at the end.
 
 Outline
@@ -211,7 +213,7 @@ in ``flow/mysid/pdn.tcl`` and was read back from the ECO database. The block has
      - 3% of the supply, 2% in the top's grid and 1% in each tile
      - locked limits of both levels
    * - drop, own check, both levels
-     - 1.670% (top 1.059% on VSS and 0.984% on VDD, tile 0.614%)
+     - 1.670% (top 1.059% on VSS and 0.985% on VDD, tile 0.614%)
      - ``make check-ir_drop``
    * - drop, sign-off
      - 0.664% on VDD (at ``mysid_gates_clk_4``), 0.504% on VSS (at
@@ -245,7 +247,7 @@ The check is ``make check-net_geometry`` (``checks/net_geometry``). It reads
 the routed databases of the tile and the top, not a LEF. It takes the tile's
 M6 track pattern, marks every third track from the lower edge, and fails on
 any wire, via, supply shape or pin on one of them, in the tile and over each
-tile in the top. On the ECO database it passed, with no shape on any of the 518 tracks over the eight tiles (67,479
+tile in the top. On the ECO database it passed, with no shape on any of the 518 tracks over the eight tiles (67,599
 M6 shapes).
 
 What the SoC sees is the LEF. A track shows open in a LEF when no M6 OBS or
@@ -264,7 +266,7 @@ the ECO database on the same tracks in the
 24 um west margin and the 4 um east margin. The top's M6 supply straps lie
 on 62 tracks in both margins (32 VSS and 30 VDD), and no signal wire lies on
 any of the tracks, so 456 of the 518 run free from the west edge to the east
-edge. A bus that enters at the block's edge on M6 can use only those 456.
+edge (``runs/probes/margin_tracks.py``). A bus that enters at the block's edge on M6 can use only those 456.
 
 Clocks
 ------
@@ -302,8 +304,8 @@ arrival, which means that the block's ``clk`` pin must see the edge earlier
 than the SoC's registers on the stream ports do, by the arrival in the table
 at each corner (574.0 ps at SS). The budgets also assume that the block's
 own port registers sit within 5% of the period (47.2 ps) of the mean. All
-141 do, the farthest (``u_packer/head_data_q[7]``) by 15.5 ps at SS and
-22.7 ps at FF. The SoC's jitter on each clock must
+141 do, the farthest (``u_packer/head_data_q[7]``) by 15.3 ps at SS and
+22.6 ps at FF. The SoC's jitter on each clock must
 fit in the uncertainty above.
 
 Resets
@@ -420,9 +422,11 @@ sign-off's slack on the same database passes shift hold.) In both modes every in
 drivers must be at least that strong and its loads no larger. In func
 ``scan_en`` and ``test_mode`` are held at 0, and in shift both are held at 1.
 
-Every budget is met. The smallest margin is on the input stream at SS,
-+16.1 ps of setup from ``s_axis_tdata[4]`` to ``u_packer/skid_data_q[4]``.
-Hold at FF has +8.8 ps, on a path inside the block.
+Every budget is met. The smallest setup margin at SS is +18.9 ps, from
+``m_axis_tready`` to ``u_output/m_axis_tdata[18]``. The smallest hold margin
+at FF is +7.1 ps, from ``s_axis_tdata[26]`` to ``u_packer/skid_data_q[26]``,
+through a hold cell: with a minimum input delay of 0.0 ps, each stream input
+carries about one.
 
 Test
 ----
@@ -462,7 +466,7 @@ flop's inversion to ``build/mysid/results/asap7/mysid/base/scan_chains.txt``,
 and this run's file lists 56,655 flops on the nine chains.
 ``make check-scan-top`` shifts all nine through the ECO database, with each
 tile modelled by its final netlist. It passed with no mismatch and every flop
-loaded (14,000 shift cycles, 33 minutes).
+loaded (14,000 shift cycles).
 
 Hand-off views
 --------------
@@ -510,9 +514,10 @@ models are written one corner a session, from constraints without
 the 5% derates. ``write_timing_model`` writes nominal checks, so both
 levels measure them again with the derates (``flow/common/derated_checks.tcl``).
 
-In run ``make-signoff-1cac3ca`` the target wrote the 23 views and read every
-one back. At SS the top's netlist and SPEF gave +16.1 ps of setup and
-+10.0 ps of hold, the figures of sign-off on the same database.
+In the closing run (manifest run ``views-64a3595``) the target wrote the 23
+views and read every one back. At SS the top's netlist and SPEF gave
++18.9 ps of setup and +10.1 ps of hold, the figures of sign-off on the same
+database.
 
 Estimates
 ---------

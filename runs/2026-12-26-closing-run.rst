@@ -203,6 +203,24 @@ All ran under ``make signoff`` on the closing run's databases:
 The four-state reset check runs in CI (``make ci``), not under ``make
 signoff``.
 
+Release 1.1
+-----------
+
+In the same folder, ``make signoff RELEASE=1`` at commit ``87e05e2`` (run
+``make-signoff-87e05e2``, 20:29 to 21:38) rebuilt no stage and ran
+``signoff run --release`` on both levels, against the figures that the
+closing run had recorded:
+
+- ``SIGNOFF PASS mac_tile: 27 passed``;
+- ``SIGNOFF PASS mysid: 29 passed``, with record (18 of 18) and levels
+  passing.
+
+Every own check and bad-input test passed again. Among them were the
+flat-timing check's two new guard cases (an SDC with the helper pasted in,
+and a tile netlist without cells), each failing with its guard's message.
+make's exit status was 0. The lines are in
+``runs/excerpts/2026-12-26-release-87e05e2.txt``.
+
 Picture: ``runs/mysid_closing_64a3595.png``, drawn by
 ``flow/common/layout_png.py`` from the ECO's ``6_final.def`` with the kit's
 LEFs and the tile's abstract. Power is hidden, and it shows outlines only.

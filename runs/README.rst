@@ -449,3 +449,13 @@ says so.
      - 0
      - tile 6,417 (46,548 cells), top 8,669 (59,455 cells)
      - :doc:`2026-12-26-closing-run`
+   * - make-signoff-87e05e2
+     - both
+     - release 1.1, ``make signoff RELEASE=1`` on the closing run's databases, no stage rebuilt: SIGNOFF PASS at both levels under the release bars (tile 27, top 29 passed), every own check and bad-input test passing; make's exit status 0
+     - tile +1.7, top +18.9
+     - 0
+     - tile +3.8, top +7.1
+     -
+     - 0
+     - tile 6,417 (46,548 cells), top 8,669 (59,455 cells)
+     - :doc:`2026-12-26-closing-run`

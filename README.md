@@ -24,11 +24,13 @@ and the second session went on from the first one's last stage. The clone was
 pulled from commit `e238db1` to `64a3595` in between, which changed only
 the ECO's first stage (runs/2026-12-26-closing-run.rst).
 
-**Release 1.0**, commit `202d134` (run `make-signoff-202d134`), passed
-`signoff run --release` at both levels on the databases of an earlier build
-(`make-signoff-9776157`). Its ECO left 26 more hold cells on the stream
-inputs. The closing run's databases have not yet been through a release
-run.
+**Release 1.1**, commit `87e05e2` (run `make-signoff-87e05e2`): `make
+signoff RELEASE=1` on the closing run's databases gave `SIGNOFF PASS
+mac_tile: 27 passed` and `SIGNOFF PASS mysid: 29 passed` under the release
+bars, with record and levels passing. Every own check and every bad-input
+test passed again, the flat-timing guards' new cases among them, and make's
+exit status was 0. Release 1.0 (commit `202d134`) stood on the databases of
+an earlier build, whose ECO left 26 more hold cells on the stream inputs.
 
 ![Routed mysid from the closing run (make-signoff-64a3595), outlines only, power hidden: the tile row at the top, the SRAMs in the logic below, 884.5 x 215.7 um](runs/mysid_closing_64a3595.png)
 
@@ -78,15 +80,14 @@ Closed:
   between clocks and from random starts;
 - closure: one `make signoff` from a clean clone gave SIGNOFF PASS at both
   levels with every own check passing (run `make-signoff-64a3595`);
-- release 1.0 under the release bars (`make signoff RELEASE=1`, run
-  `make-signoff-202d134`), on the databases of the build before;
+- release 1.1 under the release bars on the closing run's databases
+  (`make signoff RELEASE=1`, run `make-signoff-87e05e2`);
 - the project's own checks (checks/), each with a bad-input test, all
   passing on the closing run's databases;
 - `make views`, which writes the hand-off views of both levels with a
   manifest and reads each one back, and the CI below.
 
 Open:
-- A release run on the closing run's databases.
 - Hold cells remain on the stream inputs: 43 on 41 of the 42
   (`runs/probes/stream_hold_cells.py`), all from the ECO's hold repair on
   the extracted route. Each input's minimum delay is 0.0 ps from the port
