@@ -673,10 +673,14 @@ more horizontal tracks across the die's middle.
 - North: the eight tiles flush with the core's north edge, 8 um channels
   between them that hold no cells, and a 24 um margin west of tile 0 for the
   ring node and the weight sequencer's last stage.
-- Under the tiles: a 28 um feeder band with one fenced slice under each tile,
-  holding that tile's feed and result registers, and the clock spine.
+- Under the tiles: a 28 um feeder band. Each tile's slice (its feed and
+  result registers) is fenced in an 8 um strip along the tile's bottom
+  edge; the rest of the band holds the clock spine and the central units,
+  the collector's pixel slots among them.
 - South: the SRAM row, upright (N and FN) and flush with the south core edge,
-  in face-to-face pairs around 12 um logic channels, at least 15 um apart.
+  in face-to-face pairs around 12 um channels, at least 15 um apart. A
+  pair's channel has no rows up to the SRAMs' top edge: the 267 signal pins
+  of both SRAMs face it, and it is kept for their wires.
   From the west: the weight SRAM under tile 0, the three feature-map pairs
   under tiles 2 to 4 with the row engine between them, the input pair under
   tile 5 above the input stream pins, and the residual SRAM with the output

@@ -43,7 +43,7 @@ west_margin = 24.0
 east_margin = 4.0
 tile_channel = 8.0
 feeder_band = 28.0
-spine_strip = 4.0
+slice_fence = 8.0
 pair_channel = 12.0
 tile_count = 8
 
@@ -63,9 +63,13 @@ def tile_centre(index):
     return tile_x[index] + tile_width / 2
 
 
+pair_channels = []
+
+
 def pair(index, west_name, east_name):
     west_x = down(tile_centre(index) - pair_channel / 2 - sram_width, site_width)
     east_x = up(tile_centre(index) + pair_channel / 2, site_width)
+    pair_channels.extend([round(west_x + sram_width, 3), east_x])
     return [(west_name, west_x, "FN"), (east_name, east_x, "N")]
 
 
@@ -77,7 +81,7 @@ srams += pair(5, "u_sram_in0", "u_sram_in1")
 srams += [("u_sram_res", tile_x[6], "FN")]
 
 band_bottom = core_bottom + sram_height
-fence_bottom = up(band_bottom + spine_strip, row_height)
+fence_bottom = down(tile_y - slice_fence, row_height)
 residual_right = tile_x[6] + sram_width
 input_channel = (tile_centre(5) - pair_channel / 2, tile_centre(5) + pair_channel / 2)
 die_centre = die_width / 2
@@ -92,6 +96,8 @@ plan = {
     "tile_y": [tile_y],
     "tile_x": tile_x,
     "sram_y": [core_bottom],
+    "sram_top": [round(core_bottom + sram_height, 3)],
+    "pair_channels": pair_channels,
     "feeder_band": [core_left, band_bottom, core_right, tile_y],
     "fence_bottom": [fence_bottom],
     "pins_input_stream": [round(value, 3) for value in input_channel],

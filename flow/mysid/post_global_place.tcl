@@ -12,7 +12,7 @@ if {$::env(MYSID_FENCES)} {
   log_cmd global_placement -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -routability_driven -timing_driven
+    -routability_driven -timing_driven {*}$::env(MYSID_FENCE_PLACE_ARGS)
   estimate_parasitics -placement
 }
 

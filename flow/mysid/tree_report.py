@@ -63,6 +63,8 @@ def main():
             for corner in ("slow", "fast"):
                 for name, time in sorted(views[corner][0].items()):
                     dump.write(f"{corner} {name} {time:.1f}\n")
+                for name, (master, time) in sorted(views[corner][1].items()):
+                    dump.write(f"{corner} {name} {time:.1f} ({master})\n")
     for corner in ("slow", "fast"):
         registers, pins, problems, port_registers = views[corner]
         failures += problems

@@ -1,0 +1,111 @@
+Pixel gates across the SRAM pairs, channels without rows, short slice fences
+============================================================================
+
+The top's clock leaves came out up to 430 ps late on the global route of
+the tree of ``980b1bd`` (:doc:`2026-12-27-short-tile-skew`). This record
+reads why, and the placement trials that followed. All of them ran on the
+tile of run ``tile-route-5d8ec00`` at 8 flow threads; none of their inputs
+was committed before this record, and their databases were lost with the
+machine's ``/var/cache``.
+
+Cause
+-----
+
+Read on the placed and tree databases of ``980b1bd`` with short probes
+(cell area by region, the instances behind each late leaf, the global
+route's guides of those nets):
+
+- The collector has 38 pixel slots, each with one clock gate
+  (``g_pixel[k].u_gate``) over 64 registers. They were placed in and around
+  the 12 um channel of the SRAM pair under tile 3 (x 363.7 to 375.7 um),
+  where the 267 M4 signal pins of both SRAMs face each other (the fakeram
+  pins all lie on one edge), and east of that pair. The registers of some
+  slots lay on both sides of ``u_sram_y1``.
+- Over an SRAM, M1 to M4 are obstructed and M5 is vertical, so a
+  horizontal clock wire can cross it on M6 alone. The global route's
+  congestion report had its hot spots at the SRAMs' pin edges (x 350 to
+  392 um, y 1 to 30 um and 70 to 75 um).
+- Cell fill below the SRAMs' top edge: 26% in the channel of the pair under
+  tile 3, 35% in the gap east of it (1,586 um2, of which the collector's
+  979 um2).
+- The eight slice fences (each 91 x 24 um, about 3.5% full) closed almost the
+  whole 28 um feeder band to other logic, so the collector and the central
+  units were pushed down between the SRAM pairs.
+
+Trials
+------
+
+Each trial starts from the committed floorplan and changes only what the
+row says. "Straddle" counts pixel slots whose gate and registers lie on
+both sides of an SRAM.
+
+.. list-table:: Placement trials
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - C1
+     - rows cut out of the four pair channels up to the SRAMs' top edge
+       (``tapcell.tcl``); the fenced second placement with
+       ``-skip_initial_place`` (with default arguments and with
+       ``-max_phi_coef 1.02`` it diverged, GPL-0307; ``-incremental``
+       skipped all cells and the legalizer then failed)
+     - placed, HPWL 7.30e5 um against 7.92e5. Tree report failed: 126.3 ps
+       spread at SS, 79.3 ps at FF; slots 8, 9, 24 and 28 up to 691.8 ps,
+       ``g_pixel[8]``'s registers from x 336 to 416 um, across the pair.
+       Global route probe (13 min 42 s, 18 extra iterations): median
+       +67.4 ps, 95th percentile +169.6 ps, largest +277.4 ps against the
+       tree stage; setup -321.0 ps, hold -152.4 ps
+   * - C2
+     - C1, and the collector's logic outside its slices (9,021 instances,
+       1,632 um2) fenced in the 49.7 x 84 um gap east of the pair under
+       tile 3
+     - the fenced placement diverged in the collector's fence and fell back
+       to its snapshot (overflow 0.25); the legalizer ran over 15 minutes and
+       was stopped
+   * - D
+     - C1, and only the pixel slots (2,470 instances, 896.5 um2) fenced in
+       that gap
+     - stopped in the fenced timing-driven placement:
+       ``[CRITICAL RSZ-2008] buffering pin input128/Y: wire step options
+       empty``
+   * - E
+     - C1, slice fences cut to an 8 um strip along each tile's bottom edge
+       (from y 105.84 um to the tiles at 114.05 um), no collector fence
+     - the fenced placement diverged and fell back to its snapshot at
+       iteration 310 (overflow about 0.57); the legalizer placed every cell
+       (average move 3.9 um, largest 36.9 um, HPWL 851,607 um). No pixel slot
+       straddles an SRAM: all 38 lie at x 394 to 444 um, y 65 to 107 um, in
+       the gap east of the pair under tile 3 and the band above it
+
+Trial E, rebuilt
+----------------
+
+This machine started with an empty ``/var/cache`` again. The tile was
+rebuilt from ``fa592fb`` (tile sign-off without ``--record``: 27 passed,
+only the record failing, with +12.4 ps setup at SS and +3.3 ps hold at FF,
+as before), and trial E's floorplan was committed. Its placement came out
+the same as in the first try (legalized HPWL 851,607.2 um, average move
+3.9 um, largest 36.9 um), and ``runs/probes/pixel_straddle.tcl`` on it
+reads 0 of 38 pixel slots with an SRAM inside their box (run
+``top-place-e``).
+
+The tree stage on it (run ``top-cts-e``) failed the tree report at SS:
+
+.. code-block:: text
+
+   FIGURE tree_spread_slow_ps 128.9
+   FIGURE tree_spread_fast_ps 61.2
+   SRAM clock pins   10   552.0   589.1   654.5   326.7   347.3   387.9
+   FAIL slow: registers and SRAM clock pins of tiles and top spread over 128.9 ps, against 80 ps
+
+The registers alone spread over 59.1 ps (525.7 to 584.8 ps). The four SRAMs
+of the pairs under tiles 3 and 4 came late: ``u_sram_x1`` 613.5,
+``u_sram_y1`` 619.8, ``u_sram_x2`` 641.7 and ``u_sram_y2`` 654.5 ps, against
+552.0 to 565.2 ps for the other six. The tree stage's own estimate read
+them 56 to 95 ps after the registers' mean, and its trims only delay early
+pins. Walking each pin's tree back on the tree database: the chip-enable
+gate (ICGx1) takes 188 to 214 ps into the SRAM's 25 fF clock pin, and the
+gates of ``u_sram_x2`` and ``u_sram_y2`` sat 29 and 37 um west of their pins,
+since the channel beside the pins now has no rows.
