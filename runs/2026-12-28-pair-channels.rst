@@ -109,3 +109,20 @@ pins. Walking each pin's tree back on the tree database: the chip-enable
 gate (ICGx1) takes 188 to 214 ps into the SRAM's 25 fF clock pin, and the
 gates of ``u_sram_x2`` and ``u_sram_y2`` sat 29 and 37 um west of their pins,
 since the channel beside the pins now has no rows.
+
+Each SRAM's chip-enable gate now becomes an ICGx4 and moves over its clock
+pin, on the SRAMs' top edge, before the SRAM trims (``post_cts.tcl``, SRAM
+clock gates at their pins). Every SRAM pin then came early, and 72 trim
+buffers took them up. The tree report passes (run ``top-cts-e-gates``):
+
+.. code-block:: text
+
+   FIGURE tree_port_offset_slow_ps 7.4
+   FIGURE tree_spread_slow_ps 75.2
+   FIGURE tree_port_offset_fast_ps 19.1
+   FIGURE tree_spread_fast_ps 45.0
+   SRAM clock pins   10   563.9   582.8   600.9   354.2   363.7   372.6
+   PASS tree
+
+The tree stage's repair ended at -6.5 ps setup and +14.8 ps hold on the
+placement estimate.

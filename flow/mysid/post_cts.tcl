@@ -235,6 +235,30 @@ for {set round 0} {$round < 2} {incr round} {
   utl::info FLW 955 [format "%d leaf drivers, %d trim buffers toward %.1f ps." [dict size $leaves] $trimmed $target]
 }
 
+# SRAM CLOCK GATES AT THEIR PINS
+# Each SRAM's clock pin lies at the top of its channel-facing edge, and a pair's channel has no
+# rows. Placed freely, the clock gates of the pair under tile 4 sat 30 to 37 um west of their
+# pins, and an ICGx1 took 188 to 214 ps into the pin's 25 fF and that wire, so the pins of the
+# pairs under tiles 3 and 4 came 56 to 95 ps after the registers' mean, which trims cannot pull
+# in. Each SRAM's gate becomes an ICGx4 and moves over its pin, on the SRAMs' top edge, so that
+# every pin comes early and is trimmed up to the mean below; the legalizer takes the gate to the
+# nearest free site.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set gate [[$net getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    utl::error FLW 988 "[$inst getName]/clk is not driven by a clock gate of its own."
+  }
+  $gate swapMaster $gate_master
+  lassign [$pin getAvgXY] found x y
+  $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] [[$inst getBBox] yMax]
+  $gate setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS IN STEP
 # The SRAMs are clock sinks of the top and count in its skew. Each clock pin hangs behind its
 # chip-enable gate, a level above the registers' leaves, and on the 818 um top the pins came
