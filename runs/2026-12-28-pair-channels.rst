@@ -117,7 +117,7 @@ buffers took them up. The tree report passes (run ``top-cts-e-gates``):
 
 .. code-block:: text
 
-   FIGURE tree_port_offset_slow_ps 7.4
+   FIGURE tree_port_offset_slow_ps 13.2
    FIGURE tree_spread_slow_ps 75.2
    FIGURE tree_port_offset_fast_ps 19.1
    FIGURE tree_spread_fast_ps 45.0
