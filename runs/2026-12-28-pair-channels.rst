@@ -126,3 +126,52 @@ buffers took them up. The tree report passes (run ``top-cts-e-gates``):
 
 The tree stage's repair ended at -6.5 ps setup and +14.8 ps hold on the
 placement estimate.
+
+Routing stage on that tree, stopped
+-----------------------------------
+
+The routing stage on ``top-cts-e-gates`` (run ``top-route-e``, 14 threads)
+was still in the global router's overflow iterations after 43 minutes
+(extra iteration 15 of 30; the tree of ``980b1bd`` converged after 13 in
+6.5 minutes), and it was stopped. The cell area by 10 x 4 um bin over the
+band and the SRAMs' top edge, read on the tree database, shows why: in
+x 400 to 450 um and y 82 to 106 um, the gap east of the pair under tile 3
+and the band above it, every bin is 90 to 103% full, against the 45%
+placement density; that block holds the collector's pixel slots. The
+fenced second placement had diverged (GPL-0998): from the first
+placement's result its top-level overflow rose from 0.275 to 0.569 by
+iteration 310, through seven routability reverts, and it fell back to that
+iteration (reported overflow 0.241) with cells still stacked there, which
+the legalizer then packed (22% more HPWL in legalization).
+
+Fences without a second placement
+---------------------------------
+
+Three ways of taking the slices into their 8 um fences after the first
+placement, each from the same first placement (HPWL 792,597 um at the
+end of global placement), were tried side by side in folders of their own:
+
+.. list-table:: Into the fences
+   :header-rows: 1
+
+   * - trial
+     - how
+     - result (placed database, slow corner for setup, fast for hold)
+   * - E-C
+     - the fenced second placement timing-driven alone (no routability mode)
+     - diverged at once: fell back to iteration 14 (overflow 0.248); not
+       carried on
+   * - E-A
+     - no second placement; the legalizer takes the slices into their fences
+     - legal, bins 40 to 47% full around the collector, but cells moved up to
+       352 um after placement's repair had buffered their wires: setup
+       -846.3 ps (``u_collector/u_slice7/pixel_data`` to the pixel slots)
+   * - E-A2
+     - no second placement; each fenced cell moves to the nearest point of
+       its fence before placement's repair (2,570 cells moved), and the
+       legalizer spreads them
+     - legal, average move 0.8 um, largest 25.1 um, HPWL 795,917 um; setup
+       +30.3 ps, hold -12.4 ps (E: -59.3 and -11.6); bins 38 to 48% full
+       around the collector, the row just under the fences 80 to 90%
+
+E-A2 is the committed way (``post_global_place.tcl``).

@@ -629,3 +629,63 @@ says so.
      - not routed
      -
      - :doc:`2026-12-27-short-tile-skew`
+   * - top-place-c1
+     - ``mysid``
+     - trial, not committed: rows out of the SRAM pair channels; tree report failed (126.3 ps at SS), pixel slots up to 80 um wide across the pair under tile 3; global route probe read leaves up to 277.4 ps late, -321.0 ps setup and -152.4 ps hold
+     - -321.0 (global route)
+     -
+     - -152.4 (global route)
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-place-c2
+     - ``mysid``
+     - trial, not committed: C1 and the collector's logic fenced east of the pair under tile 3; fenced placement diverged, legalizer stopped after 15 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-place-d
+     - ``mysid``
+     - trial, not committed: C1 and the pixel slots alone fenced there; stopped in fenced placement (RSZ-2008)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-place-e
+     - ``mysid``
+     - rows out of the pair channels, slice fences an 8 um strip under each tile: legal (HPWL 851,607 um), 0 of 38 pixel slots with an SRAM inside their box
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-cts-e
+     - ``mysid``
+     - tree on top-place-e: tree report failed, 128.9 ps at SS (61.2 at FF); SRAM clock pins under tiles 3 and 4 56 to 95 ps late behind ICGx1 gates
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-cts-e-gates
+     - ``mysid``
+     - SRAM clock gates as ICGx4 over their pins: tree report passes, 75.2 ps at SS, 45.0 ps at FF with the SRAM clock pins; repair -6.5 ps setup, +14.8 ps hold (placement estimate)
+     - -6.5
+     -
+     - +14.8
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`

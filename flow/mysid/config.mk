@@ -75,8 +75,6 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(MYSID_FLOW)/post_global_place.tcl
-# Arguments of the second, fenced placement (post_global_place.tcl)
-export MYSID_FENCE_PLACE_ARGS ?= -skip_initial_place
 # Placement's repair buffers come without supply pins; the placed database has them joined.
 export POST_DETAIL_PLACE_TCL  = $(MYSID_ROOT)/flow/common/supply_pins_stage.tcl
 # repair_design works to 85% of the slew limit at every stage. Extraction read pins on long

@@ -5,16 +5,29 @@ lassign [dict get $plan tile_size] tile_width tile_height
 
 # FEEDER FENCES
 # The fences wait for the first global placement: with them, gpl diverges from the centred
-# start that the flow forces (GPL-0307). A second placement from the first one's result then
-# takes each slice into its fence.
+# start that the flow forces (GPL-0307). A second, fenced placement from the first one's result
+# diverged as well once the fences were 8 um strips (GPL-0998), and the placement it fell back
+# to had the collector's pixel slots packed at up to 100% east of the SRAM pair under tile 3.
+# Each fenced cell instead moves to the nearest point of its fence, ahead of placement's repair,
+# which then buffers the long wires; the legalizer spreads the cells within their fences.
 source $::env(MYSID_FLOW)/fences.tcl
-if {$::env(MYSID_FENCES)} {
-  log_cmd global_placement -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -routability_driven -timing_driven {*}$::env(MYSID_FENCE_PLACE_ARGS)
-  estimate_parasitics -placement
+set block [ord::get_db_block]
+set moved 0
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set fenced_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set fenced_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    if {$fenced_x != $x || $fenced_y != $y} {
+      $inst setLocation $fenced_x $fenced_y
+      incr moved
+    }
+  }
 }
+utl::info FLW 926 "$moved fenced cells moved into their fences."
+estimate_parasitics -placement
 
 # TILE CHANNELS
 # The channels already have no rows (tapcell.tcl). The blockages wait for the end of global
