@@ -175,3 +175,39 @@ end of global placement), were tried side by side in folders of their own:
        around the collector, the row just under the fences 80 to 90%
 
 E-A2 is the committed way (``post_global_place.tcl``).
+
+Tree and global route on the committed placement
+------------------------------------------------
+
+The tree on that placement (run ``top-cts-94bdc16``) passed the tree report:
+
+.. code-block:: text
+
+   FIGURE tree_port_offset_slow_ps 16.8
+   FIGURE tree_spread_slow_ps 78.2
+   FIGURE tree_port_offset_fast_ps 9.7
+   FIGURE tree_spread_fast_ps 58.7
+   SRAM clock pins   10   590.0   604.6   619.2   367.4   374.1   384.1
+   PASS tree
+
+Its routing stage (run ``top-route-94bdc16``) converged in global routing
+with no overflow after 13 extra iterations in 6 min 29 s (1,082,603 um of
+wire; M2 18.9%, M4 16.2%, M6 18.0% used). It was stopped in the repair after
+global routing, to route the better tree below.
+
+The SRAM clock pins were the spread's late end: the tree stage's own
+estimate read them 18 to 41 ps after the registers' mean once the trims
+were in, since one count of trims, taken from the first reading at 14 ps a
+trim, overshot. The trims are now counted again after each round, as the
+taps are (``post_cts.tcl``, SRAM clock pins in step). On the same placement
+(run ``top-cts-SRAMTRIM``), the tree stage's estimate puts the pins at
+552.4 to 568.5 ps against the registers' 561.8 ps, with 66 trims, and:
+
+.. code-block:: text
+
+   FIGURE tree_port_offset_slow_ps 16.8
+   FIGURE tree_spread_slow_ps 59.6
+   FIGURE tree_port_offset_fast_ps 9.7
+   FIGURE tree_spread_fast_ps 58.7
+   SRAM clock pins   10   566.0   574.4   584.6   350.4   356.9   364.5
+   PASS tree

@@ -261,26 +261,38 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS IN STEP
 # The SRAMs are clock sinks of the top and count in its skew. Each clock pin hangs behind its
-# chip-enable gate, a level above the registers' leaves, and on the 818 um top the pins came
-# 559 to 660 ps against registers at 604 to 679 ps. An early pin gets trim buffers in front of
-# its gate, up to the registers' mean.
+# chip-enable gate, a level above the registers' leaves. An early pin gets trim buffers in
+# front of its gate, up to the registers' mean. One count from the first reading left the pins
+# 18 to 41 ps late, since a trim with its wires takes more than the leaves' 14 ps, so the count
+# is read again after each round, as for the taps.
 set register_mean [mean_arrival $registers]
-set sram_trims 0
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set pin_name [$inst getName]/clk
-  set count [expr {int(round(($register_mean - [pin_arrival $pin_name]) / $trim_delay))}]
-  if {$count <= 0} continue
   set net [[$inst findITerm clk] getNet]
   set gate [[$net getFirstOutput] getInst]
   set pin [$inst findITerm clk]
   if {[string match ICG* [[$gate getMaster] getName]] && [llength [$net getITerms]] == 2} {
     set pin [$gate findITerm CLK]
   }
-  lassign [$gate getLocation] x y
-  trunk_delay mysid_sram_trim_clk [$pin getNet] $pin $x $y $count $trim_master
-  incr sram_trims $count
+  lappend sram_gates [list [$inst getName]/clk $gate $pin]
 }
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach entry $sram_gates {
+    lassign $entry pin_name gate pin
+    set have [chain_length $pin mysid_sram_trim_clk]
+    set count [expr {max(0, $have + int(round(($register_mean - [pin_arrival $pin_name]) / $trim_delay)))}]
+    if {$count == $have} continue
+    trunk_undelay $pin mysid_sram_trim_clk
+    lassign [$gate getLocation] x y
+    trunk_delay mysid_sram_trim_clk [$pin getNet] $pin $x $y $count $trim_master
+    set changed 1
+  }
+  estimate_parasitics -placement
+  if {!$changed} break
+}
+set sram_trims [tcl::mathop::+ {*}[lmap entry $sram_gates {chain_length [lindex $entry 2] mysid_sram_trim_clk}]]
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
