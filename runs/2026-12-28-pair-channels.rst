@@ -200,7 +200,7 @@ estimate read them 18 to 41 ps after the registers' mean once the trims
 were in, since one count of trims, taken from the first reading at 14 ps a
 trim, overshot. The trims are now counted again after each round, as the
 taps are (``post_cts.tcl``, SRAM clock pins in step). On the same placement
-(run ``top-cts-SRAMTRIM``), the tree stage's estimate puts the pins at
+(run ``top-cts-5eb61b3``), the tree stage's estimate puts the pins at
 552.4 to 568.5 ps against the registers' 561.8 ps, with 66 trims, and:
 
 .. code-block:: text
