@@ -689,3 +689,63 @@ says so.
      -
      -
      - :doc:`2026-12-28-pair-channels`
+   * - top-place-e-c
+     - ``mysid``
+     - trial, not committed: fenced second placement timing-driven alone; diverged at iteration 14
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-place-e-a
+     - ``mysid``
+     - trial, not committed: no second placement, the legalizer takes the slices into their fences; cells moved up to 352 um after repair
+     - -846.3
+     - -106,639
+     - -12.3
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-place-94bdc16
+     - ``mysid``
+     - fenced cells moved to the nearest point of their fences ahead of repair (2,570 cells); largest legalizer move 25.1 um, HPWL 795,917 um; 0 of 38 pixel slots straddle an SRAM
+     - +30.3
+     - 0
+     - -12.4
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-cts-94bdc16
+     - ``mysid``
+     - tree report passes: 78.2 ps at SS, 58.7 ps at FF with the SRAM clock pins, which the trims left 18 to 41 ps late
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-route-94bdc16
+     - ``mysid``
+     - global route converged, 0 overflow, 13 extra iterations in 6.5 min; stopped in the repair after it, to route the next tree
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-cts-5eb61b3
+     - ``mysid``
+     - SRAM trims counted again each round: tree report passes, 59.6 ps at SS, 58.7 ps at FF with the SRAM clock pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
