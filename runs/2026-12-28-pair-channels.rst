@@ -211,3 +211,100 @@ taps are (``post_cts.tcl``, SRAM clock pins in step). On the same placement
    FIGURE tree_spread_fast_ps 58.7
    SRAM clock pins   10   566.0   574.4   584.6   350.4   356.9   364.5
    PASS tree
+
+Clock arrivals on the global route
+----------------------------------
+
+``runs/probes/clock_grt.tcl`` on the tree of ``top-cts-94bdc16`` (4
+threads; its global route converged as the stage's did):
+
+.. code-block:: text
+
+   PROBE placement:      worst slack max 0.2     worst slack min 19.1
+   PROBE global route:   worst slack max -165.4  worst slack min -106.4
+   PROBE 9609 sinks: global route minus placement, min 3.2 median 40.5 p95 164.0 max 170.0 ps
+   PROBE late +170.0 u_output/u_edge/difference_pair_q\[1\]$_DFFE_PP_/CLK 635.8 805.8 clkbuf_leaf_47_mysid_flops_clk_5_net
+
+Against the tree of ``980b1bd`` (median +33.3, largest +430.1 ps, setup
+-352.8 ps, hold -229.9 ps) the worst leaves are 260 ps less late, but a
+whole tap now comes about 165 ps late: every one of the 15 latest sinks
+hangs below ``mysid_flops_clk_5``, the flop tap of the column under tile 4.
+Its tree, read on the tree database of ``top-cts-5eb61b3``: the tap sits at
+(469.1, 86.7) um, on the mouth of the channel between ``u_sram_x2`` and
+``u_sram_y2``, because the column ran from halfway between tiles 3 and 4 to
+halfway between tiles 4 and 5 and so held flops on both sides of the pair.
+Its first copy (``clkbuf_split_5``) sits at (443.1, 48.1) um west of the
+pair and another branch (``clknet_2_2_0``) drives sinks at x 497 to 517 um
+east of it, so every branch leaves the channel mouth, where both SRAMs'
+signal wires come out, and goes round an SRAM.
+
+The columns are now bounded at the tile centres, which are the pairs'
+centres (``pre_cts.tcl``, columns): nine columns, each over one gap between
+pairs and the band above it.
+On the placement of ``top-place-94bdc16`` (run ``top-cts-COLUMNS``), the
+column taps came out in the gaps (the flop tap under the gap between the
+pairs under tiles 3 and 4 at (413.1, 57.2) um), and:
+
+.. code-block:: text
+
+   FIGURE tree_port_offset_slow_ps 11.6
+   FIGURE tree_spread_slow_ps 59.8
+   FIGURE tree_port_offset_fast_ps 9.7
+   FIGURE tree_spread_fast_ps 43.1
+   SRAM clock pins   10   572.2   582.6   592.0   352.5   361.2   365.2
+   PASS tree
+
+The tree stage's repair ended at -2.1 ps setup and +19.6 ps hold on the
+placement estimate, with the registers at 579.7 ps on average (554.8 ps
+before: the spine feeds nine columns). The clock probe on its global route
+(12 extra iterations, no overflow):
+
+.. code-block:: text
+
+   PROBE global route:   worst slack max -125.5  worst slack min -65.3
+   PROBE 9609 sinks: global route minus placement, min 3.9 median 52.3 p95 116.5 max 134.3 ps
+   PROBE late +134.3 u_collector/g_pixel\[24\].pixel_value\[32\]$_DFF_P_/CLK 640.0 774.3 clkbuf_3_2_0_u_collector\/g_pixel\[24\].pixel_clk
+
+.. list-table:: Global route against the tree stage, by tree
+   :header-rows: 1
+
+   * - tree
+     - median shift (ps)
+     - 95th percentile (ps)
+     - largest shift (ps)
+     - setup on the global route (ps)
+     - hold on the global route (ps)
+   * - ``top-cts-980b1bd``
+     - +33.3
+     -
+     - +430.1
+     - -352.8
+     - -229.9
+   * - ``top-place-c1`` (trial)
+     - +67.4
+     - +169.6
+     - +277.4
+     - -321.0
+     - -152.4
+   * - ``top-cts-94bdc16``
+     - +40.5
+     - +164.0
+     - +170.0
+     - -165.4
+     - -106.4
+   * - ``top-cts-COLUMNS``
+     - +52.3
+     - +116.5
+     - +134.3
+     - -125.5
+     - -65.3
+
+(The slack columns are the probe's reading right after global routing,
+with no repair.) The latest leaves are now those of the collector's pixel
+slot 24, behind its gate's own tree, 132 to 134 ps late. The whole tree
+still moves 40 to 50 ps later on the global route than the tree stage
+estimates, and the spread of that shift (3.9 to 134.3 ps) is what the
+routed skew and the timing repair will have to absorb.
+
+A routing stage on this tree was started (run ``top-route-COLUMNS``); the
+session ended before its detailed route, so no routed figure exists yet.

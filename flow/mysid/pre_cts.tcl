@@ -21,18 +21,22 @@ foreach pin [$root getITerms] {
 utl::info FLW 941 "[llength $::mysid_off_root] tile clock pins wait for the register tree."
 
 # COLUMNS
-# The register tree is built from the floorplan: one column under each tile, ending halfway
-# between tile centres. A column's flops and its clock gates each get a tap at their centre,
+# The register tree is built from the floorplan: columns bounded by the tile centres, which
+# are the centres of the SRAM pairs, so that each column's sinks lie in one gap between pairs
+# and the band above it. A column's flops and its clock gates each get a tap at their centre,
 # from which the builder grows a local tree. The gates' tap is apart because the gated
-# registers sit two levels deeper; post_cts.tcl brings every tap into step.
+# registers sit two levels deeper; post_cts.tcl brings every tap into step. With columns
+# bounded halfway between tile centres, a column's sinks lay on both sides of its tile's
+# SRAM pair, its tap on the pair's channel mouth, and on the global route the leaves of the
+# column under tile 4 came about 165 ps later than the tree stage's estimate.
 set centres [lsort -real [lmap x [dict get $plan tile_x] {expr {($x + [lindex [dict get $plan tile_size] 0] / 2.0) * $units}}]]
-set count [llength $centres]
+set count [expr {[llength $centres] + 1}]
 array set column_sinks {}
 foreach sink [$root getITerms] {
   if {![$sink isInputSignal]} continue
   lassign [$sink getAvgXY] found x y
   set column 0
-  while {$column < $count - 1 && $x > ([lindex $centres $column] + [lindex $centres [expr {$column + 1}]]) / 2.0} {
+  while {$column < $count - 1 && $x > [lindex $centres $column]} {
     incr column
   }
   set kind [expr {[string match ICG* [[[$sink getInst] getMaster] getName]] ? "gates" : "flops"}]
