@@ -241,7 +241,7 @@ signal wires come out, and goes round an SRAM.
 The columns are now bounded at the tile centres, which are the pairs'
 centres (``pre_cts.tcl``, columns): nine columns, each over one gap between
 pairs and the band above it.
-On the placement of ``top-place-94bdc16`` (run ``top-cts-COLUMNS``), the
+On the placement of ``top-place-94bdc16`` (run ``top-cts-ce7f90d``), the
 column taps came out in the gaps (the flop tap under the gap between the
 pairs under tiles 3 and 4 at (413.1, 57.2) um), and:
 
@@ -292,7 +292,7 @@ before: the spine feeds nine columns). The clock probe on its global route
      - +170.0
      - -165.4
      - -106.4
-   * - ``top-cts-COLUMNS``
+   * - ``top-cts-ce7f90d``
      - +52.3
      - +116.5
      - +134.3
@@ -306,5 +306,5 @@ still moves 40 to 50 ps later on the global route than the tree stage
 estimates, and the spread of that shift (3.9 to 134.3 ps) is what the
 routed skew and the timing repair will have to absorb.
 
-A routing stage on this tree was started (run ``top-route-COLUMNS``); the
+A routing stage on this tree was started (run ``top-route-ce7f90d``); the
 session ended before its detailed route, so no routed figure exists yet.

@@ -749,3 +749,23 @@ says so.
      -
      -
      - :doc:`2026-12-28-pair-channels`
+   * - probe on top-cts-94bdc16
+     - ``mysid``
+     - clock probe on the global route: leaves +40.5 ps median, +170.0 ps latest (one column's tap on the channel mouth of the pair under tile 4)
+     - -165.4 (global route)
+     -
+     - -106.4 (global route)
+     - 0
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`
+   * - top-cts-ce7f90d
+     - ``mysid``
+     - columns bounded at the pairs' centres: tree report passes, 59.8 ps at SS, 43.1 ps at FF; clock probe on the global route: +52.3 ps median, +134.3 ps latest
+     - -125.5 (global route)
+     -
+     - -65.3 (global route)
+     - 0
+     -
+     -
+     - :doc:`2026-12-28-pair-channels`

@@ -41,10 +41,12 @@ outlines at both levels. What stands on main now:
   of the collector straddles an SRAM; fenced cells move into their fences
   ahead of placement's repair (+30.3 ps setup and -12.4 ps hold at
   placement, run `top-place-94bdc16`, runs/2026-12-28-pair-channels.rst);
-- the top's clock tree with each SRAM's clock gate an ICGx4 over its clock
-  pin: `make top-tree` passes with the ten SRAM clock pins counted beside
-  the registers (port registers -4.9 to +16.8 ps from the mean, spread
-  59.6 ps at SS and 58.7 ps at FF, run `top-cts-5eb61b3`);
+- the top's clock tree with register columns bounded at the SRAM pairs'
+  centres and each SRAM's clock gate an ICGx4 over its clock pin, trimmed
+  to the registers' mean: `make top-tree` passes with the ten SRAM clock
+  pins counted beside the registers (port registers -11.6 to +8.0 ps from
+  the mean, spread 59.8 ps at SS and 43.1 ps at FF, run `top-cts-ce7f90d`);
+  its global route converges with no overflow;
 - malformed tiles counted at the port, so a short tile behind a stalled
   output is reported within the snapshot lag (`test=malformed`), the
   crossing's argument stated as the RTL has it, and the interface and
@@ -81,7 +83,7 @@ release 1.1's. Records are in [runs/](runs/README.rst).
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | 6.56% (3,613 cells, `tile-route-5d8ec00`) | `make check-hold_buffers` |
 | tile skew, latency |  | 46.8 ps, 333 ps | 55.0 ps, 315.6 ps (sign-off); the probe reads 340.5 ps on average at SS over the registers (`tile-route-5d8ec00`) | tile sign-off |
 | port skew | 5% of the period (47.2 ps) | tile 23.7 ps; top 22.6 ps at FF, 15.3 ps at SS, 0 of 141 port registers over | not measured yet | sign-off `clocks` |
-| skew across tiles and top | at most 100 ps | 81.8 ps at SS, 61.0 ps at FF, read flat over the registers alone (a `u_settings` register at 559.1 ps to a `u_tile2` register at 640.9 ps); the check left the SRAM clock pins out, and with them release 1.1's tree read 111.6 ps at SS and 101.8 ps at FF | the check counts the SRAM clock pins; the tree reads 59.6 ps at SS and 58.7 ps at FF with them (`top-cts-5eb61b3`); the routed top is not measured yet | `make check-clock_skew` |
+| skew across tiles and top | at most 100 ps | 81.8 ps at SS, 61.0 ps at FF, read flat over the registers alone (a `u_settings` register at 559.1 ps to a `u_tile2` register at 640.9 ps); the check left the SRAM clock pins out, and with them release 1.1's tree read 111.6 ps at SS and 101.8 ps at FF | the check counts the SRAM clock pins; the tree reads 59.8 ps at SS and 43.1 ps at FF with them (`top-cts-ce7f90d`); the routed top is not measured yet | `make check-clock_skew` |
 | flat timing | no negative slack | SS: +20.0 ps setup, +10.1 ps hold; FF: +7.4 ps hold, +203.9 ps setup; every pair of neighbouring tiles (worst +368.0 ps setup at SS, +46.1 ps hold at FF) and every tile against the top (worst +78.6 ps setup at SS, +8.8 ps hold at FF) passing | not measured yet | `make check-flat_timing` |
 | tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no shape on the 518 reserved tracks (67,599 M6 shapes over the tiles); the tile's LEF shows all 518 open | not measured yet | `make check-net_geometry` |
 | IR drop | 1% tile, 2% top | own check: tile 0.614%, top 1.059% VSS and 0.985% VDD, 1.670% together against 3%; sign-off: tile 0.30%, top 0.66% | sign-off: tile 0.20% (`tile-route-5d8ec00`); the own check needs the top | `make check-ir_drop`; sign-off `ir` |
@@ -124,19 +126,14 @@ Closed:
   manifest and reads each one back, and the CI below.
 
 Open for release 2.0:
-- The top's clock tree on the global route. From the tree of `980b1bd`
-  global routing converges with no overflow and the slew repair after it
-  legalizes, but on the global route's parasitics clock leaves of the
-  collector's pixel gates around the SRAM pairs arrive up to 430 ps later
-  than the tree stage estimated (median +33 ps over 9,609 sinks), and the
-  timing repair there reads -247.8 ps setup and -181.2 ps hold; it was
-  stopped (run `top-route-980b1bd`). A trial that moved the tree's SRAM
-  crossings into the feeder band passed the tree report but read worse on
-  the global route (run `top-cts-band`, not kept). Clock nets around the
-  SRAM pairs under tiles 3 and 4 route two to five times their
-  half-perimeter on the global route, and allowing clocks down to M2 made
-  it worse; why they detour is not yet read
-  (runs/2026-12-27-short-tile-skew.rst).
+- The top's clock tree on the global route. On the global route's
+  parasitics the tree's leaves still arrive later than the tree stage
+  estimates: median +52.3 ps, the latest +134.3 ps (the collector's pixel
+  slot 24), with -125.5 ps setup and -65.3 ps hold before any repair
+  (run `top-cts-ce7f90d`). The new floorplan, placement and columns brought
+  the latest from +430.1 ps (tree of `980b1bd`) through +170.0 ps; each
+  step and its cause is in runs/2026-12-28-pair-channels.rst. The routing
+  stage has not yet been run to the end on this tree.
 - The top's detailed route and ECO.
 - The clock skew, flat timing, IR drop and net geometry of the new
   outlines, the closing build, the release and its table. The skew check now
