@@ -568,12 +568,14 @@ Clocks, resets and modes
 
 ``clk`` enters at the middle of the south edge. A balanced tree runs north to
 the feeder band and splits to each tile's ``clk`` pin and to the top's
-register groups. The top's registers are clocked later than the tile pins by
-the tile's insertion delay, so that top and tile registers see the same
-latency. SRAM clock pins are taken off the macro tree and hung on the
-register tree, and each is gated by its chip enable. An SRAM clock pin
-that arrives before the registers' mean gets trim buffers ahead of its
-gate. The targets are 100 ps of skew across tiles and top, counted over
+register columns, which are bounded at the SRAM pairs' centres so that
+each column's registers lie in one gap between pairs and the band above
+it. The top's registers are clocked later than the tile pins by the tile's
+insertion delay, so that top and tile registers see the same latency. SRAM
+clock pins are taken off the macro tree and hung on the register tree, and
+each is gated by its chip enable, through a gate placed over the pin. An
+SRAM clock pin that arrives before the registers' mean gets trim buffers
+ahead of its gate. The targets are 100 ps of skew across tiles and top, counted over
 every register and SRAM clock pin, and 20 ps between registers of
 neighbouring tiles.
 
