@@ -190,6 +190,12 @@ The tree on that placement (run ``top-cts-94bdc16``) passed the tree report:
    SRAM clock pins   10   590.0   604.6   619.2   367.4   374.1   384.1
    PASS tree
 
+.. image:: mysid_cts_94bdc16.png
+
+The tree database of ``top-cts-94bdc16`` (cells in green, the tiles along
+the top, the SRAMs below them), drawn by ``flow/common/layout_png.py`` from
+its DEF with the kit's LEFs and the tile's, power hidden.
+
 Its routing stage (run ``top-route-94bdc16``) converged in global routing
 with no overflow after 13 extra iterations in 6 min 29 s (1,082,603 um of
 wire; M2 18.9%, M4 16.2%, M6 18.0% used). It was stopped in the repair after
