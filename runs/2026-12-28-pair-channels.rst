@@ -312,5 +312,12 @@ still moves 40 to 50 ps later on the global route than the tree stage
 estimates, and the spread of that shift (3.9 to 134.3 ps) is what the
 routed skew and the timing repair will have to absorb.
 
-A routing stage on this tree was started (run ``top-route-ce7f90d``); the
-session ended before its detailed route, so no routed figure exists yet.
+A routing stage on this tree (run ``top-route-ce7f90d``, 14 threads) was
+stopped with the session, in its hold repair, before detailed routing. By
+then: global route converged with no overflow after 12 extra iterations in
+5 min 31 s (1,053,967 um of wire); the stock slew repair found 298
+violations and added 466 buffers; setup repair on the global route's
+parasitics took 67 endpoints to +2.3 ps with 44 resized cells; hold repair
+started from 1,618 endpoints at -65.3 ps (TNS -18,675.8 ps) and after 1,259
+buffers stood at -61.4 ps (TNS -6,763.1 ps), the worst on scan inputs
+(``u_feeder/high_beat`` SI). No routed figure exists yet.

@@ -769,3 +769,13 @@ says so.
      -
      -
      - :doc:`2026-12-28-pair-channels`
+   * - top-route-ce7f90d
+     - ``mysid``
+     - global route converged (0 overflow, 5.5 min); setup repaired to +2.3 ps on the global route; stopped in hold repair at -61.4 ps (1,259 buffers), not detail-routed
+     - +2.3 (global route)
+     -
+     - -61.4 (global route, in repair)
+     - 0
+     - not routed
+     -
+     - :doc:`2026-12-28-pair-channels`

@@ -132,8 +132,10 @@ Open for release 2.0:
   slot 24), with -125.5 ps setup and -65.3 ps hold before any repair
   (run `top-cts-ce7f90d`). The new floorplan, placement and columns brought
   the latest from +430.1 ps (tree of `980b1bd`) through +170.0 ps; each
-  step and its cause is in runs/2026-12-28-pair-channels.rst. The routing
-  stage has not yet been run to the end on this tree.
+  step and its cause is in runs/2026-12-28-pair-channels.rst. Its routing
+  stage was stopped before detailed routing: setup repaired to +2.3 ps on
+  the global route, hold repair at -61.4 ps after 1,259 buffers (run
+  `top-route-ce7f90d`).
 - The top's detailed route and ECO.
 - The clock skew, flat timing, IR drop and net geometry of the new
   outlines, the closing build, the release and its table. The skew check now
