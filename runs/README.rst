@@ -779,3 +779,23 @@ says so.
      - not routed
      -
      - :doc:`2026-12-28-pair-channels`
+   * - signoff-tile-5ea1d12
+     - ``mac_tile``
+     - ``make signoff-tile`` with ``--record``: ``SIGNOFF PASS mac_tile: 27 passed``
+     - +12.4 (sign-off, SS)
+     - 0.0
+     - +3.3 (sign-off, FF)
+     -
+     - 0
+     - 5,558.7
+     - runs/excerpts/2026-12-28-mac_tile-5ea1d12-signoff.txt
+   * - top-route-ce7f90d-2
+     - ``mysid``
+     - the same stage to the end: hold repair stopped at -37.7 ps (RSZ-0064); detailed route 0 violations in 27.6 min; routed skew with the SRAM clock pins 156.0 ps at SS (fails), 90.3 ps at FF, before the ECO
+     - -30.6 (routed, flow's report)
+     - -64.7
+     - -26.0 (routed, flow's report)
+     - 0
+     - 0
+     - 88,956 design area with macros
+     - :doc:`2026-12-28-routed-top`

@@ -46,7 +46,14 @@ outlines at both levels. What stands on main now:
   to the registers' mean: `make top-tree` passes with the ten SRAM clock
   pins counted beside the registers (port registers -11.6 to +8.0 ps from
   the mean, spread 59.8 ps at SS and 43.1 ps at FF, run `top-cts-ce7f90d`);
-  its global route converges with no overflow;
+- the top routed on that tree (run `top-route-ce7f90d-2`, commit
+  `5ea1d12`): global route with no overflow, detailed route with 0
+  violations in 27.6 minutes at 14 threads; before the ECO the flow reads
+  -30.6 ps setup and -26.0 ps hold, and the skew with the SRAM clock pins
+  is 156.0 ps at SS and 90.3 ps at FF (runs/2026-12-28-routed-top.rst);
+- the tile's sign-off of release 2.0 with `--record`: `SIGNOFF PASS
+  mac_tile: 27 passed`, +12.4 ps setup at SS, +3.3 ps hold at FF (run
+  `signoff-tile-5ea1d12`);
 - malformed tiles counted at the port, so a short tile behind a stalled
   output is reported within the snapshot lag (`test=malformed`), the
   crossing's argument stated as the RTL has it, and the interface and
@@ -54,8 +61,8 @@ outlines at both levels. What stands on main now:
 
 ![Routed mac_tile of release 2.0 (run tile-route-5d8ec00), 91.26 um square, power shown](runs/mac_tile_5d8ec00_routed.png)
 
-Open for 2.0: the top's clock tree on the global route (see below), its
-detailed route and ECO, the closing build and the release. The figures
+Open for 2.0: the top's ECO on its routed database (see below), the skew
+at SS, both sign-offs on the new layout, the closing build and the release. The figures
 below are release 1.1's unless a cell names a 2.0 run.
 
 ## Targets and results
@@ -67,8 +74,9 @@ wrote the top's figures to runs/signoff.csv (commit `87e05e2`); the tile's
 were unchanged. The bench, coverage and mutant figures are those of the
 sign-off runs. Release 2.0's figures so far come from the runs each cell
 names, at commits `a593047` to the present one
-(runs/2026-12-27-release-2.0-trial.rst); runs/signoff.csv still holds
-release 1.1's. Records are in [runs/](runs/README.rst).
+(runs/2026-12-27-release-2.0-trial.rst); runs/signoff.csv holds the tile's
+release 2.0 figures (run `signoff-tile-5ea1d12`, commit `f6f7f47`) and the
+top's of release 1.1. Records are in [runs/](runs/README.rst).
 
 | target | specification | release 1.1 | release 2.0 so far | where |
 | --- | --- | --- | --- | --- |
@@ -83,7 +91,7 @@ release 1.1's. Records are in [runs/](runs/README.rst).
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | 6.56% (3,613 cells, `tile-route-5d8ec00`) | `make check-hold_buffers` |
 | tile skew, latency |  | 46.8 ps, 333 ps | 55.0 ps, 315.6 ps (sign-off); the probe reads 340.5 ps on average at SS over the registers (`tile-route-5d8ec00`) | tile sign-off |
 | port skew | 5% of the period (47.2 ps) | tile 23.7 ps; top 22.6 ps at FF, 15.3 ps at SS, 0 of 141 port registers over | not measured yet | sign-off `clocks` |
-| skew across tiles and top | at most 100 ps | 81.8 ps at SS, 61.0 ps at FF, read flat over the registers alone (a `u_settings` register at 559.1 ps to a `u_tile2` register at 640.9 ps); the check left the SRAM clock pins out, and with them release 1.1's tree read 111.6 ps at SS and 101.8 ps at FF | the check counts the SRAM clock pins; the tree reads 59.8 ps at SS and 43.1 ps at FF with them (`top-cts-ce7f90d`); the routed top is not measured yet | `make check-clock_skew` |
+| skew across tiles and top | at most 100 ps | 81.8 ps at SS, 61.0 ps at FF, read flat over the registers alone (a `u_settings` register at 559.1 ps to a `u_tile2` register at 640.9 ps); the check left the SRAM clock pins out, and with them release 1.1's tree read 111.6 ps at SS and 101.8 ps at FF | the check counts the SRAM clock pins; the tree reads 59.8 ps at SS and 43.1 ps at FF with them (`top-cts-ce7f90d`); the routed top before its ECO reads 156.0 ps at SS (fails: `u_settings` at 552.1 ps to the collector's pixel slot 24 at 708.2 ps) and 90.3 ps at FF (`top-route-ce7f90d-2`) | `make check-clock_skew` |
 | flat timing | no negative slack | SS: +20.0 ps setup, +10.1 ps hold; FF: +7.4 ps hold, +203.9 ps setup; every pair of neighbouring tiles (worst +368.0 ps setup at SS, +46.1 ps hold at FF) and every tile against the top (worst +78.6 ps setup at SS, +8.8 ps hold at FF) passing | not measured yet | `make check-flat_timing` |
 | tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no shape on the 518 reserved tracks (67,599 M6 shapes over the tiles); the tile's LEF shows all 518 open | not measured yet | `make check-net_geometry` |
 | IR drop | 1% tile, 2% top | own check: tile 0.614%, top 1.059% VSS and 0.985% VDD, 1.670% together against 3%; sign-off: tile 0.30%, top 0.66% | sign-off: tile 0.20% (`tile-route-5d8ec00`); the own check needs the top | `make check-ir_drop`; sign-off `ir` |
@@ -126,21 +134,20 @@ Closed:
   manifest and reads each one back, and the CI below.
 
 Open for release 2.0:
-- The top's clock tree on the global route. On the global route's
-  parasitics the tree's leaves still arrive later than the tree stage
-  estimates: median +52.3 ps, the latest +134.3 ps (the collector's pixel
-  slot 24), with -125.5 ps setup and -65.3 ps hold before any repair
-  (run `top-cts-ce7f90d`). The new floorplan, placement and columns brought
-  the latest from +430.1 ps (tree of `980b1bd`) through +170.0 ps; each
-  step and its cause is in runs/2026-12-28-pair-channels.rst. Its routing
-  stage was stopped before detailed routing: setup repaired to +2.3 ps on
-  the global route, hold repair at -61.4 ps after 1,259 buffers (run
-  `top-route-ce7f90d`).
-- The top's detailed route and ECO.
-- The clock skew, flat timing, IR drop and net geometry of the new
-  outlines, the closing build, the release and its table. The skew check now
-  counts the SRAM clock pins (pending row `clock_skew` until the routed top
-  is measured).
+- The top's ECO and the skew at SS. The routed top (run
+  `top-route-ce7f90d-2`) reads 156.0 ps of skew at SS with the SRAM clock
+  pins, against 59.8 ps that the tree stage estimated: the collector's pixel
+  slot 24 is 708.2 ps late, the slot that the clock probe on the global
+  route found +134.3 ps over the tree stage's estimate
+  (runs/2026-12-28-pair-channels.rst). The ECO's leaf trim takes 334 trim
+  buffers out of 255 late leaves (latest 105.6 ps behind the registers'
+  mean); its run was not finished, so the skew after it is not measured.
+  The routing stage's hold repair stopped at -37.7 ps on the global route
+  (RSZ-0064), mostly scan inputs; the routed top reads -30.6 ps setup and
+  -26.0 ps hold before the ECO (runs/2026-12-28-routed-top.rst).
+- The top's sign-off, flat timing, IR drop, scan and net geometry on the
+  new layout, the closing build, the release and its table. The pending row
+  `clock_skew` stays until the skew after the ECO is measured.
 - The packer's short-tile fix, the crossing's text and the new skew check
   are in the RTL, constraints and checks on main, and wait for the same
   layout to sign off at both levels.
