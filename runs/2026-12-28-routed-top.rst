@@ -105,6 +105,24 @@ stage's log (``5_4_eco.log``) reads, before its detailed route:
    [INFO FLW-0960] functional setup before repair: setup -32.2 ps (TNS -281.9), hold -9.5 ps (TNS -52.9)
    [INFO FLW-0961] ECO route: 6740 nets touched, 6406 to route, 6108 of them with their old wires removed.
 
-The ECO was still in its first stage's detailed route when this record was
-written; its result, the skew after the leaf trim and both sign-offs on
-this layout are not yet measured.
+The first stage's detailed route took 29.8 min (``FLW-0965``) and ended
+with 0 violations. The second stage (``5_5_eco_repair.log``) read on the
+extraction of that route:
+
+.. code-block:: text
+
+   [INFO FLW-0960] after the route, extracted: setup 5.3 ps (TNS 0.0), hold -10.1 ps (TNS -51.3)
+   [INFO FLW-0970] before the early-leaf trim: 8679 top registers at 591.7 to 752.9 ps (mean 646.3, late arrivals)
+   [INFO FLW-0970] after the early-leaf trim (286 trim buffers at 21.1 ps in front of 235 leaves, 512 nets estimated): 8679 top registers at 626.8 to 752.9 ps (mean 655.2, late arrivals)
+   [INFO FLW-0960] after the early-leaf trim: setup -19.8 ps (TNS -38.9), hold -10.1 ps (TNS -41.9)
+   [INFO FLW-0960] after setup and hold repair (0 nets held dont_touch): setup 5.3 ps (TNS 0.0), hold 10.1 ps (TNS 0.0)
+   [INFO FLW-0961] ECO repair route: 6524 nets touched, 6524 to route, 5729 of them with their old wires removed.
+
+So the two trims moved the early end of the top's registers (591.7 to
+626.8 ps in the stage's late-arrival view) and left the late end where it
+was, at 752.9 ps: the leaf trim of the first stage can only take out trim
+buffers, and the latest leaves have none left to take. The late end is
+what keeps the skew over 100 ps at SS; which leaves hold it after the ECO
+has not been read yet. The second stage's detailed route was running when
+this record was written; the final stage, the skew check on its database
+and both sign-offs on this layout are not yet measured.

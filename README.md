@@ -141,7 +141,12 @@ Open for release 2.0:
   route found +134.3 ps over the tree stage's estimate
   (runs/2026-12-28-pair-channels.rst). The ECO's leaf trim takes 334 trim
   buffers out of 255 late leaves (latest 105.6 ps behind the registers'
-  mean); its run was not finished, so the skew after it is not measured.
+  mean) and its early-leaf trim lifts the early end, but the late end stays
+  at 752.9 ps in the ECO's late-arrival view, since the latest leaves have
+  no trim buffer left to take out. After the ECO's setup and hold repair
+  on the extracted route the stage reads +5.3 ps setup and +10.1 ps hold;
+  its second detailed route and final stage were not finished, so the
+  skew after the ECO is not measured.
   The routing stage's hold repair stopped at -37.7 ps on the global route
   (RSZ-0064), mostly scan inputs; the routed top reads -30.6 ps setup and
   -26.0 ps hold before the ECO (runs/2026-12-28-routed-top.rst).
