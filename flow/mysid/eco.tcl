@@ -34,6 +34,27 @@ source $::env(MYSID_FLOW)/clock_trunk.tcl
 utl::info FLW 958 "[clock_nets_hold 0] clock nets released for the clock edits."
 source $::env(MYSID_FLOW)/leaf_trim.tcl
 leaf_trim_late
+eco_parasitics $spef $before
+
+# SKEW ACROSS TILES AND TOP
+# Leaves without trim buffers stay late, and so do the SRAM clock pins and tiles that the route
+# made late (leaf_trim.tcl). Late clock gates grow, each SRAM clock gate gains or loses trim
+# buffers toward the registers' mean, the tiles' trunk loses its root delay buffer while the
+# tiles' registers are late, and the tile pins are put in step. The second stage
+# (eco_repair.tcl) does the same again on this stage's extracted route, with the early-leaf trim.
+set trim_delay [trim_delay_median]
+set gates [gate_upsize_late $trim_delay]
+eco_parasitics $spef $before
+lassign [sram_trim $trim_delay] sram_added sram_removed
+set tile_undelayed 0
+while {[tile_undelay $trim_delay]} {
+  incr tile_undelayed
+  eco_parasitics $spef $before
+}
+set tile_added [tile_align $trim_delay]
+eco_parasitics $spef $before
+utl::info FLW 938 "Skew edits: $gates clock gates resized; SRAM clock gates +$sram_added and -$sram_removed\
+  trim buffers; tile trunk -$tile_undelayed delay buffers, tile pins +$tile_added trim buffers."
 
 # CLOCK PIN SLEW
 # Sign-off holds register clock pins to 60 ps of slew at TT, and every pin to 320 ps at SS.

@@ -24,24 +24,60 @@ read_sdc $::env(MYSID_SDC)
 eco_parasitics $spef $routed
 report_slack "after the route, extracted"
 
-# EARLY LEAVES ON THE ROUTE
-# The first stage takes trim buffers out of leaves that the route made late. On its route the
-# earliest top registers then set the clock skew across tiles and top: u_output's FIFO leaves
-# (clkbuf_leaf_25 to _35 of mysid_flops_clk_7) at 540.1 ps against a latest tile register at
-# 641.1 ps, 101.0 ps at SS (make check-clock_skew on eco_route.odb, run make-signoff-04fb387).
-# A leaf whose registers arrive earlier than the top registers' mean by more than half a trim
-# buffer gets trim buffers (eco_trim_clk) at its driver's input, as many as its earliness
-# covers and four at most, each counted at the median delay of the tree's trim buffers read on
-# the route. The hold repair below then judges the registers it moved. An earlier trial that
-# passed over leaves held dont_touch moved the earliest registers by only 6 ps.
+# SKEW ON THE ROUTE
+# The first stage takes trim buffers out of leaves that the route made late. What is left is
+# brought to the registers' mean here (leaf_trim.tcl): clock gates whose registers are still
+# late grow; then a leaf whose registers arrive earlier than the mean by more than half a trim
+# buffer gets trim buffers (eco_trim_clk) at its driver's input, as many as its earliness covers
+# and four at most, each counted at the median delay of the tree's trim buffers read on the
+# route; each SRAM clock gate gains or loses trim buffers toward the mean; the tiles' trunk
+# loses root delay buffers while the tiles' registers are late, and each tile pin gains trim
+# buffers up to the latest tile pin. The hold repair below then judges the registers
+# that moved. An earlier trial that passed over leaves held dont_touch moved the earliest
+# registers by only 6 ps; one that trimmed early leaves alone left the latest registers at
+# 752.9 ps, behind an ICGx1, against a mean of 655.2 ps.
 source $::env(MYSID_FLOW)/clock_trunk.tcl
 source $::env(MYSID_FLOW)/leaf_trim.tcl
-leaf_report_spread "before the early-leaf trim" [leaf_arrivals]
-lassign [leaf_trim_early eco_trim_clk] early_added early_leaves trim_delay
+proc skew_report {label} {
+  leaf_report_spread $label [leaf_arrivals]
+  foreach master {fakeram mac_tile} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match ${master}* [[$inst getMaster] getName]]} {
+        lappend arrivals [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      }
+    }
+    utl::info FLW 935 [format "%s: %d %s clock pins at %.1f to %.1f ps (late arrivals)." $label \
+      [llength $arrivals] $master [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+skew_report "before the skew edits"
+set trim_delay [trim_delay_median]
+set gates [gate_upsize_late $trim_delay]
+eco_parasitics $spef $routed
+skew_report "after $gates clock gates resized"
+lassign [leaf_trim_early eco_trim_clk] early_added early_leaves
 set estimated [eco_parasitics $spef $routed]
-leaf_report_spread "after the early-leaf trim ($early_added trim buffers at [format %.1f $trim_delay] ps\
-  in front of $early_leaves leaves, $estimated nets estimated)" [leaf_arrivals]
-report_slack "after the early-leaf trim"
+skew_report [format "after the early-leaf trim (%d trim buffers at %.1f ps in front of %d leaves)" \
+  $early_added $trim_delay $early_leaves]
+lassign [sram_trim $trim_delay] sram_added sram_removed
+set tile_undelayed 0
+while {[tile_undelay $trim_delay]} {
+  incr tile_undelayed
+  eco_parasitics $spef $routed
+}
+set tile_added [tile_align $trim_delay]
+set estimated [eco_parasitics $spef $routed]
+skew_report "after the SRAM and tile trims (SRAM gates +$sram_added and -$sram_removed, tile trunk\
+  -$tile_undelayed, tiles +$tile_added; $estimated nets estimated)"
+# Taking the tiles' root delay buffer out gives the feed of both trunks a new sink, and its
+# placement estimate reads about 17 ps over its extraction (a trial on eco_route.odb: the top's
+# registers 641.6 to 658.4 ps on average, the tile pins 398.0 to 398.8 ps), which the route
+# gives back. Should this stage take one out, the port budgets measured again on this view keep
+# the ports where the repairs below see the registers.
+read_sdc $::env(MYSID_SDC)
+eco_parasitics $spef $routed
+report_slack "after the skew edits"
 utl::info FLW 958 "[clock_nets_hold 1] clock nets held dont_touch for timing repair."
 
 # Slew and capacitance are repaired here again, on the route, ahead of setup and hold. Four
