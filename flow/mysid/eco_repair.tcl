@@ -78,6 +78,85 @@ skew_report "after the SRAM and tile trims (SRAM gates +$sram_added and -$sram_r
 read_sdc $::env(MYSID_SDC)
 eco_parasitics $spef $routed
 report_slack "after the skew edits"
+# TILE INPUT TRANSITION
+# The tile's Liberty view (flow/views) is written without a driving cell, so its scalar setup
+# and hold constraints hold for a sharp edge at the tile's input pins. Read flat, a slow edge
+# makes the tile's input cells slower than the view says: on the first layout of this ECO,
+# place8468 (BUFx2, 44.7 fF) gave u_tile0's west_halo_in[13] a 300 ps edge at SS, the tile's
+# input hold cell took 266.5 ps after it, and the flat check read -46.5 ps where the top's own
+# timing through the view read +38.7 ps. The driver of each net into a tile input whose edge at
+# SS is slower than tile_input_slew (60 ps) takes the smallest larger size of its family that brings
+# every tile input on the net under it, or the fastest, each size timed in place.
+set tile_input_slew 60.0
+proc tile_input_slews {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "mac_tile"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {![dict exists $nets [$net getName]] || $slew > [dict get $nets [$net getName]]} {
+        dict set nets [$net getName] $slew
+      }
+    }
+  }
+  return $nets
+}
+proc net_tile_slew {name} {
+  set worst 0.0
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "mac_tile" || ![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+proc tile_input_repair {limit} {
+  set block [ord::get_db_block]
+  set families {
+    BUF {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  set over 0
+  set resized 0
+  set left {}
+  dict for {name slew} [tile_input_slews] {
+    if {$slew <= $limit} continue
+    incr over
+    set driver [[$block findNet $name] getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    set master [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
+    if {![regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> family size flavour]
+        || [$inst isDoNotTouch]} {
+      lappend left [format "%s (%.1f ps, driver %s)" $name $slew $master]
+      continue
+    }
+    set sizes [dict get $families $family]
+    set best [list $slew $master]
+    foreach larger [lrange $sizes [expr {[lsearch -exact $sizes $family$size] + 1}] end] {
+      set candidate ${larger}_$flavour
+      if {[[ord::get_db] findMaster $candidate] eq "NULL"} continue
+      replace_cell [get_cells [$inst getName]] $candidate
+      set now [net_tile_slew $name]
+      if {$now < [lindex $best 0]} { set best [list $now $candidate] }
+      if {$now <= $limit} break
+    }
+    replace_cell [get_cells [$inst getName]] [lindex $best 1]
+    if {[lindex $best 1] ne $master} { incr resized }
+    if {[lindex $best 0] > $limit} {
+      lappend left [format "%s (%.1f ps after %s)" $name [lindex $best 0] [lindex $best 1]]
+    }
+  }
+  utl::info FLW 939 [format "Tile inputs: %d nets over %.0f ps at the tile pins, %d drivers resized, %d still over%s" \
+    $over $limit $resized [llength $left] [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
+}
+tile_input_repair $tile_input_slew
+eco_parasitics $spef $routed
+report_slack "after the tile inputs' drivers"
+
 utl::info FLW 958 "[clock_nets_hold 1] clock nets held dont_touch for timing repair."
 
 # Slew and capacitance are repaired here again, on the route, ahead of setup and hold. Four
