@@ -254,7 +254,11 @@ bias. The findings below changed the plan.
        the inputs' hold cells, which the 0 ps minimum input delay calls for
        anyway.
      - the ECO's stage log and stage times in the closing build
-     - open: the removal is dropped (``de1667d``); the ECO has not run on
-       release 2.0. A leaf trim on the global route, tried to leave the ECO
-       less, stopped with EST-0104 and was taken out
+     - open: the removal is dropped (``de1667d``). On release 2.0 the ECO
+       starts from -30.6 ps setup and -26.0 ps hold ("before the ECO") and
+       ends at +4.9 ps and +5.5 ps; its three stages took 1 h 14 min at 14
+       threads, with detailed routes of 19.9 and 21.2 min (run
+       ``top-eco-d5c45ab``, runs/2026-12-28-top-eco-skew.rst). The closing
+       build has not run. A leaf trim on the global route, tried to leave the
+       ECO less, stopped with EST-0104 and was taken out
        (runs/2026-12-27-release-2.0-trial.rst)

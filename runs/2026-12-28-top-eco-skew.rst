@@ -123,3 +123,39 @@ The tiles' registers end 31.6 ps after the top's at SS (659.7 against
 628.1 ps), while the stage's view through the tile's Liberty put the tiles'
 registers 3.5 ps after the top's mean; the early end is a collector
 register at SS and an SRAM clock pin at FF.
+
+Flat timing: the tile's view and slow input edges
+-------------------------------------------------
+
+``make check-flat_timing-slow`` on the same database fails: -46.5 ps of
+setup at SS, five endpoints under zero, all in ``u_tile0``'s west input
+registers (``west_write_data[13]``, ``[24]``, ``[63]``, ``[21]`` and
+``west_write_slot[1]``), which only the top drives, from the feeder's
+slice 0. Every other group passes (tile pairs +365.6 ps or more, the other
+tiles against the top +102.3 ps or more; hold +19.9 ps). At FF the check
+passes: +211.5 ps setup, +5.5 ps hold. The top's own timing through the
+tile's view reads the same pins at +38.7 ps (``west_halo_in[13]``), +6.4
+ps (``[21]``) and +62.9 ps (``[24]``).
+
+The flat path (``runs/probes/flat_path.tcl``) shows why: ``place8468``, a
+BUFx2 on 44.7 fF, gives ``u_tile0/west_halo_in[13]`` a 300.3 ps edge, and
+the tile's input hold cell (``hold4589``, HB4xp67) takes 266.5 ps after
+it. The tile's view (flow/views) is written without a driving cell, so its
+scalar setup and hold constraints hold for a sharp edge at its pins; the
+top's timing cannot see the slower cells behind a slow edge.
+
+A trial at commit ``81fabb0`` (run ``top-eco-81fabb0``) grew, in the
+second stage, the driver of every net into a tile input whose edge at SS
+was over 60 ps: 1,005 nets were over, 536 drivers grew, and 754 nets stayed
+over at the largest size (wire-bound, up to 376 ps). After its second
+detailed route (21.5 min, 0 violations) the flow read -10.0 ps of setup
+(``u_collector/u_slice0/pixel_data[46]`` to
+``u_collector/g_pixel[4].pixel_value[46]``) and +0.3 ps of hold, the skew
+91.9 ps at SS, and the flat check still -29.8 ps
+(``west_write_data[21]``). The step was taken out again (commit
+``13a2d2a``) and the layout of ``d5c45ab`` restored to the build folder
+from a copy of its results (``6_final.*`` and ``eco_repair.sdc``; its
+intermediate ``eco_repair.odb`` was not kept). The flat miss stays listed;
+a fix needs the tile's view to carry the input edge (a view with
+transition-indexed constraints) or the top to buffer each of u_tile0's
+west inputs next to its pin, neither of which has been tried.

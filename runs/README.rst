@@ -799,3 +799,23 @@ says so.
      - 0
      - 88,956 design area with macros
      - :doc:`2026-12-28-routed-top`
+   * - top-eco-d5c45ab
+     - ``mysid``
+     - ``make top-eco`` on the route of ``top-route-ce7f90d-2`` with the skew edits: 38 and 23 clock gates grown, SRAM clock gate trims, the tiles' root delay buffer out; detailed routes 0 violations in 19.9 and 21.2 min; skew with the SRAM clock pins 89.9 ps at SS and 68.7 ps at FF (passes); flat timing -46.5 ps at SS into ``u_tile0``'s west inputs (fails)
+     - +4.9 (flow's report)
+     - 0.0
+     - +5.5 (flow's report)
+     - 0
+     - 0
+     - 88,955 design area with macros
+     - :doc:`2026-12-28-top-eco-skew`
+   * - top-eco-81fabb0
+     - ``mysid``
+     - the same with the drivers into tile inputs grown toward a 60 ps edge (taken out again): 536 grown, 754 nets still over; skew 91.9 ps at SS; flat timing -29.8 ps at SS
+     - -10.0 (flow's report)
+     - -24.5
+     - +0.3 (flow's report)
+     - 0
+     - 0
+     - 89,033 design area with macros
+     - :doc:`2026-12-28-top-eco-skew`

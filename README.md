@@ -50,7 +50,15 @@ outlines at both levels. What stands on main now:
   `5ea1d12`): global route with no overflow, detailed route with 0
   violations in 27.6 minutes at 14 threads; before the ECO the flow reads
   -30.6 ps setup and -26.0 ps hold, and the skew with the SRAM clock pins
-  is 156.0 ps at SS and 90.3 ps at FF (runs/2026-12-28-routed-top.rst);
+  156.0 ps at SS and 90.3 ps at FF (runs/2026-12-28-routed-top.rst);
+- the top's ECO on that route with every clock sink brought to the top
+  registers' mean (run `top-eco-d5c45ab`): the collector's late pixel-slot
+  clock gates grown, the SRAM clock gates trimmed both ways, the tiles'
+  root delay buffer taken out and the tile pins put in step. The flow reads
+  +4.9 ps setup and +5.5 ps hold, and the skew across tiles and top with
+  the SRAM clock pins is 89.9 ps at SS and 68.7 ps at FF, which passes
+  (runs/2026-12-28-top-eco-skew.rst). The flat timing check fails on this
+  layout at SS (-46.5 ps, see Open);
 - the tile's sign-off of release 2.0 with `--record`: `SIGNOFF PASS
   mac_tile: 27 passed`, +12.4 ps setup at SS, +3.3 ps hold at FF (run
   `signoff-tile-5ea1d12`);
@@ -61,9 +69,9 @@ outlines at both levels. What stands on main now:
 
 ![Routed mac_tile of release 2.0 (run tile-route-5d8ec00), 91.26 um square, power shown](runs/mac_tile_5d8ec00_routed.png)
 
-Open for 2.0: the top's ECO on its routed database (see below), the skew
-at SS, both sign-offs on the new layout, the closing build and the release. The figures
-below are release 1.1's unless a cell names a 2.0 run.
+Open for 2.0: the flat timing miss into `u_tile0`'s west inputs, the
+closing build and the release (see Status). The figures below are release
+1.1's unless a cell names a 2.0 run.
 
 ## Targets and results
 
@@ -87,14 +95,14 @@ top's of release 1.1. Records are in [runs/](runs/README.rst).
 | top cells | 16,000 planned, locked 32,000 | 44,615 after synthesis, 59,455 after the ECO (clock tree, buffers, taps) | the same RTL; not placed to the end | top sign-off |
 | tile outline | square, 58% start | 99.36 um, 68.3% | 91.26 um die, 89.10 um core, 63% after placement | tile sign-off |
 | top outline | from the tile | 884.5 x 215.7 um, 54.5% | 818.5 x 207.6 um, 52% after the floorplan | top sign-off |
-| SLVT share | at most 35% | tile 18.90%, top 10.34% | tile 16.81% (`tile-route-5d8ec00`); top not routed | `make check-slvt_share` |
+| SLVT share | at most 35% | tile 18.90%, top 10.34% | tile 16.81%, top 9.56% (`top-eco-d5c45ab`) | `make check-slvt_share` |
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | 6.56% (3,613 cells, `tile-route-5d8ec00`) | `make check-hold_buffers` |
 | tile skew, latency |  | 46.8 ps, 333 ps | 55.0 ps, 315.6 ps (sign-off); the probe reads 340.5 ps on average at SS over the registers (`tile-route-5d8ec00`) | tile sign-off |
 | port skew | 5% of the period (47.2 ps) | tile 23.7 ps; top 22.6 ps at FF, 15.3 ps at SS, 0 of 141 port registers over | not measured yet | sign-off `clocks` |
-| skew across tiles and top | at most 100 ps | 81.8 ps at SS, 61.0 ps at FF, read flat over the registers alone (a `u_settings` register at 559.1 ps to a `u_tile2` register at 640.9 ps); the check left the SRAM clock pins out, and with them release 1.1's tree read 111.6 ps at SS and 101.8 ps at FF | the check counts the SRAM clock pins; the tree reads 59.8 ps at SS and 43.1 ps at FF with them (`top-cts-ce7f90d`); the routed top before its ECO reads 156.0 ps at SS (fails: `u_settings` at 552.1 ps to the collector's pixel slot 24 at 708.2 ps) and 90.3 ps at FF (`top-route-ce7f90d-2`) | `make check-clock_skew` |
-| flat timing | no negative slack | SS: +20.0 ps setup, +10.1 ps hold; FF: +7.4 ps hold, +203.9 ps setup; every pair of neighbouring tiles (worst +368.0 ps setup at SS, +46.1 ps hold at FF) and every tile against the top (worst +78.6 ps setup at SS, +8.8 ps hold at FF) passing | not measured yet | `make check-flat_timing` |
-| tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no shape on the 518 reserved tracks (67,599 M6 shapes over the tiles); the tile's LEF shows all 518 open | not measured yet | `make check-net_geometry` |
-| IR drop | 1% tile, 2% top | own check: tile 0.614%, top 1.059% VSS and 0.985% VDD, 1.670% together against 3%; sign-off: tile 0.30%, top 0.66% | sign-off: tile 0.20% (`tile-route-5d8ec00`); the own check needs the top | `make check-ir_drop`; sign-off `ir` |
+| skew across tiles and top | at most 100 ps | 81.8 ps at SS, 61.0 ps at FF, read flat over the registers alone (a `u_settings` register at 559.1 ps to a `u_tile2` register at 640.9 ps); the check left the SRAM clock pins out, and with them release 1.1's tree read 111.6 ps at SS and 101.8 ps at FF | the check counts the SRAM clock pins: after the ECO 89.9 ps at SS (a `u_collector` pixel-slot register at 569.7 ps to a `u_tile3` register at 659.7 ps) and 68.7 ps at FF, passing (`top-eco-d5c45ab`); the routed top before its ECO read 156.0 ps at SS (`top-route-ce7f90d-2`) | `make check-clock_skew` |
+| flat timing | no negative slack | SS: +20.0 ps setup, +10.1 ps hold; FF: +7.4 ps hold, +203.9 ps setup; every pair of neighbouring tiles (worst +368.0 ps setup at SS, +46.1 ps hold at FF) and every tile against the top (worst +78.6 ps setup at SS, +8.8 ps hold at FF) passing | SS fails: -46.5 ps setup into five of `u_tile0`'s west input registers, driven by the top with edges up to 300 ps that the tile's view does not see; every tile pair (+365.6 ps) and every other tile against the top (+102.3 ps) pass, hold +19.9 ps; FF passes: +211.5 ps setup, +5.5 ps hold (`top-eco-d5c45ab`) | `make check-flat_timing` |
+| tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no shape on the 518 reserved tracks (67,599 M6 shapes over the tiles); the tile's LEF shows all 518 open | 1,491 nets pass; no shape on the 476 reserved tracks over each tile (72,544 M6 shapes); the tile's LEF shows all 476 open (`top-eco-d5c45ab`) | `make check-net_geometry` |
+| IR drop | 1% tile, 2% top | own check: tile 0.614%, top 1.059% VSS and 0.985% VDD, 1.670% together against 3%; sign-off: tile 0.30%, top 0.66% | own check: tile 0.621% VDD and 0.518% VSS, top 1.075% VDD and 0.900% VSS, 1.696% together against 3% (`top-eco-d5c45ab`); sign-off: tile 0.20% (`tile-route-5d8ec00`) | `make check-ir_drop`; sign-off `ir` |
 | power, tile |  | 11.32 mW at TT on the workload | 11.77 mW at TT on the workload (`tile-route-5d8ec00`) | tile sign-off |
 | power, top |  | 132.6 mW at TT, the eight tiles' 11.32 mW each included (an estimate: the SRAMs' power is their Liberty's and the plan's 1.5 mW) | not measured yet | top sign-off |
 | bench | every run passes | 12 of 12 on RTL; gate-level 24 of 24 on the top's synthesized and final netlists, each from three random starts and from all ones | 12 of 12 on RTL; tile gate-level passes in its sign-off | sign-off `bench`, `gatesim` |
@@ -134,28 +142,27 @@ Closed:
   manifest and reads each one back, and the CI below.
 
 Open for release 2.0:
-- The top's ECO and the skew at SS. The routed top (run
-  `top-route-ce7f90d-2`) reads 156.0 ps of skew at SS with the SRAM clock
-  pins, against 59.8 ps that the tree stage estimated: the collector's pixel
-  slot 24 is 708.2 ps late, the slot that the clock probe on the global
-  route found +134.3 ps over the tree stage's estimate
-  (runs/2026-12-28-pair-channels.rst). The ECO's leaf trim takes 334 trim
-  buffers out of 255 late leaves (latest 105.6 ps behind the registers'
-  mean) and its early-leaf trim lifts the early end, but the late end stays
-  at 752.9 ps in the ECO's late-arrival view, since the latest leaves have
-  no trim buffer left to take out. After the ECO's setup and hold repair
-  on the extracted route the stage reads +5.3 ps setup and +10.1 ps hold;
-  its second detailed route and final stage were not finished, so the
-  skew after the ECO is not measured.
-  The routing stage's hold repair stopped at -37.7 ps on the global route
-  (RSZ-0064), mostly scan inputs; the routed top reads -30.6 ps setup and
-  -26.0 ps hold before the ECO (runs/2026-12-28-routed-top.rst).
-- The top's sign-off, flat timing, IR drop, scan and net geometry on the
-  new layout, the closing build, the release and its table. The pending row
-  `clock_skew` stays until the skew after the ECO is measured.
-- The packer's short-tile fix, the crossing's text and the new skew check
-  are in the RTL, constraints and checks on main, and wait for the same
-  layout to sign off at both levels.
+- Flat timing into `u_tile0`'s west inputs (listed miss, `flat_timing` in
+  signoff/pending). On the ECO's layout (run `top-eco-d5c45ab`) the flat
+  check reads -46.5 ps of setup at SS into five west input registers of
+  `u_tile0`, the only tile whose west inputs the top drives; the top's own
+  timing through the tile's view reads the same pins at +6.4 ps or more.
+  The tile's view is written for a sharp edge at its pins, and the top
+  drives these pins with edges up to 300 ps (a BUFx2 on 44.7 fF), after
+  which the tile's input hold cells are slower than the view says. Growing
+  the drivers (run `top-eco-81fabb0`) left 754 wire-bound nets over 60 ps,
+  the flat check at -29.8 ps and the flow's setup at -10.0 ps, and was
+  taken out again. Not tried: a tile view whose constraints follow the
+  input edge, or a buffer at each of these pins
+  (runs/2026-12-28-top-eco-skew.rst).
+- The top's sign-off on the ECO's layout, the closing build, the release
+  and its table.
+- The packer's short-tile fix, the crossing's text and the skew check with
+  the SRAM clock pins are in the RTL, constraints and checks on main; the
+  skew passes on the ECO's layout (89.9 ps at SS, 68.7 ps at FF), and both
+  levels wait for the same layout to sign off without the flat miss. The
+  layout still needs the top's ECO, so its scripts (flow/mysid/eco*.tcl,
+  leaf_trim.tcl) stay in the build (`make top-eco`).
 - The build time: the top's detailed routes now run at 14 threads, which
   has not been measured in a full build. Why the route leaves -22.8 ps of
   setup and -15.5 ps of hold to the ECO (release 1.1) is read only as far
