@@ -137,7 +137,8 @@ passes: +211.5 ps setup, +5.5 ps hold. The top's own timing through the
 tile's view reads the same pins at +38.7 ps (``west_halo_in[13]``), +6.4
 ps (``[21]``) and +62.9 ps (``[24]``).
 
-The flat path (``runs/probes/flat_path.tcl``) shows why: ``place8468``, a
+The flat path (``runs/probes/flat_path.tcl``; excerpt in
+runs/excerpts/2026-12-28-mysid-d5c45ab-flat-path.txt) shows why: ``place8468``, a
 BUFx2 on 44.7 fF, gives ``u_tile0/west_halo_in[13]`` a 300.3 ps edge, and
 the tile's input hold cell (``hold4589``, HB4xp67) takes 266.5 ps after
 it. The tile's view (flow/views) is written without a driving cell, so its
@@ -159,3 +160,22 @@ intermediate ``eco_repair.odb`` was not kept). The flat miss stays listed;
 a fix needs the tile's view to carry the input edge (a view with
 transition-indexed constraints) or the top to buffer each of u_tile0's
 west inputs next to its pin, neither of which has been tried.
+
+Sign-off of the top on this layout
+----------------------------------
+
+``signoff run signoff/mysid.toml -j 8 --record`` on the restored layout at
+commit ``6d47a24`` (run ``signoff-top-6d47a24``, 58 min; excerpt in
+runs/excerpts/2026-12-28-mysid-6d47a24-signoff.txt), with the tile's
+verdict of run ``signoff-tile-5ea1d12``:
+``SIGNOFF FAIL mysid (not signed off): 28 passed; failed: drc``. The DRC
+drew 345 of the die's 1,722 windows and found one marker outside the rules
+that stock blocks break too: rule M7.AUX.3, "M7 may not bend", at (325.18,
+204.00), about 1 um inside ``u_tile3``'s west edge near its top. Setup is
++4.9 ps at SS and hold +5.5 ps at FF in every mode, port skew 26.1 ps at
+SS and 34.4 ps at FF (0 of 153 port registers over), LVS passes with 0
+opens and 0 shorts over 62,438 nets, static IR drop 0.56%, power 133.1 mW
+at TT, and the mutants leave the three argued survivors. The restored
+files give the same skew (89.9 ps) and flat figure (-46.5 ps) as before the
+trial, read again by ``make check-clock_skew check-flat_timing-slow`` after
+the restore.

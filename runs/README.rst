@@ -819,3 +819,13 @@ says so.
      - 0
      - 89,033 design area with macros
      - :doc:`2026-12-28-top-eco-skew`
+   * - signoff-top-6d47a24
+     - ``mysid``
+     - ``signoff run signoff/mysid.toml -j 8 --record`` on the ECO's layout of ``top-eco-d5c45ab``: ``SIGNOFF FAIL mysid (not signed off): 28 passed; failed: drc`` (one M7 bend, rule M7.AUX.3, in 345 of 1,722 windows); 58 min
+     - +4.9 (sign-off, SS)
+     - 0.0
+     - +5.5 (sign-off, FF)
+     -
+     - 1 (M7.AUX.3)
+     - 8,680.7 cell area
+     - runs/excerpts/2026-12-28-mysid-6d47a24-signoff.txt

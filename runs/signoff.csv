@@ -15,17 +15,17 @@ mac_tile,timed_endpoints,30083
 mac_tile,wire_length_um,197351
 mysid,bench_macs_per_tile,16
 mysid,bench_tile_cycles,16384
-mysid,cell_area_um2,8668.8
-mysid,core_area_um2,186072
-mysid,die_area_um2,190806
+mysid,cell_area_um2,8680.74
+mysid,core_area_um2,165548
+mysid,die_area_um2,169963
 mysid,excepted_endpoints,2100
 mysid,exceptions,10
-mysid,hold_slack_ns,0.007102
+mysid,hold_slack_ns,0.005494
 mysid,max_delays_ns,10.943
 mysid,period_ns,0.943
-mysid,power_mw,132.587
-mysid,setup_slack_ns,0.018868
-mysid,synth_cells,44615
+mysid,power_mw,133.122
+mysid,setup_slack_ns,0.004923
+mysid,synth_cells,44420
 mysid,tile_cycles_at_16_macs,16384
-mysid,timed_endpoints,45869
-mysid,wire_length_um,934148
+mysid,timed_endpoints,45909
+mysid,wire_length_um,950455

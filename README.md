@@ -59,6 +59,12 @@ outlines at both levels. What stands on main now:
   the SRAM clock pins is 89.9 ps at SS and 68.7 ps at FF, which passes
   (runs/2026-12-28-top-eco-skew.rst). The flat timing check fails on this
   layout at SS (-46.5 ps, see Open);
+- the top's sign-off on that layout with `--record` (run
+  `signoff-top-6d47a24`): `SIGNOFF FAIL mysid (not signed off): 28 passed;
+  failed: drc`, one marker of rule M7.AUX.3 ("M7 may not bend") at
+  (325.18, 204.00) in the 345 windows drawn; setup +4.9 ps at SS, hold
+  +5.5 ps at FF, LVS, IR (0.56%), power (133.1 mW) and every other group
+  passing. runs/signoff.csv now holds the top's figures of this run;
 - the tile's sign-off of release 2.0 with `--record`: `SIGNOFF PASS
   mac_tile: 27 passed`, +12.4 ps setup at SS, +3.3 ps hold at FF (run
   `signoff-tile-5ea1d12`);
@@ -69,8 +75,9 @@ outlines at both levels. What stands on main now:
 
 ![Routed mac_tile of release 2.0 (run tile-route-5d8ec00), 91.26 um square, power shown](runs/mac_tile_5d8ec00_routed.png)
 
-Open for 2.0: the flat timing miss into `u_tile0`'s west inputs, the
-closing build and the release (see Status). The figures below are release
+Open for 2.0: the M7 bend that the top's sign-off found, the flat timing
+miss into `u_tile0`'s west inputs, the closing build and the release (see
+Status). The figures below are release
 1.1's unless a cell names a 2.0 run.
 
 ## Targets and results
@@ -84,34 +91,36 @@ sign-off runs. Release 2.0's figures so far come from the runs each cell
 names, at commits `a593047` to the present one
 (runs/2026-12-27-release-2.0-trial.rst); runs/signoff.csv holds the tile's
 release 2.0 figures (run `signoff-tile-5ea1d12`, commit `f6f7f47`) and the
-top's of release 1.1. Records are in [runs/](runs/README.rst).
+top's of the sign-off on the ECO's layout (run `signoff-top-6d47a24`, which
+failed on one DRC marker), written at the commit after `6d47a24`. Records
+are in [runs/](runs/README.rst).
 
 | target | specification | release 1.1 | release 2.0 so far | where |
 | --- | --- | --- | --- | --- |
-| core clock | 943 ps at SS, 5% OCV | tile: +1.7 ps setup at SS, +3.8 ps hold; top: +18.9 ps setup at SS (`m_axis_tready` to `u_output/m_axis_tdata[18]`), +7.1 ps hold at FF (`s_axis_tdata[26]`), every mode and corner passing | tile (`tile-route-5d8ec00`): +12.1 ps setup at SS, +3.3 ps hold at FF, every mode and corner passing; top: not routed | `signoff run` on each level |
+| core clock | 943 ps at SS, 5% OCV | tile: +1.7 ps setup at SS, +3.8 ps hold; top: +18.9 ps setup at SS (`m_axis_tready` to `u_output/m_axis_tdata[18]`), +7.1 ps hold at FF (`s_axis_tdata[26]`), every mode and corner passing | tile (`tile-route-5d8ec00`): +12.1 ps setup at SS, +3.3 ps hold at FF, every mode and corner passing; top (`signoff-top-6d47a24`): +4.9 ps setup at SS (`u_collector/u_slice0/pixel_data[22]` to `u_collector/g_pixel[4].pixel_value[22]`), +5.5 ps hold at FF, every mode and corner passing | `signoff run` on each level |
 | tile period at 16 MACs | at most 16,384 cycles | 16,384 with both streams at the tile rate | 16,384 (sign-off `bench` on the new RTL) | bench `workload` |
 | MACs per tile | 16 to 24 | 16 (`MAC_LANES` = 2) | 16 | bench `workload` |
 | tile cells | 21,000 planned, locked 42,000 | 42,745 after synthesis (47,212 at three lanes), 46,548 placed and routed | 34,403 after synthesis (44,725 at three lanes; runs `tile-synth-a593047`, `tile-lanes3-a593047`) | tile sign-off; run `tile-synth-1` |
-| top cells | 16,000 planned, locked 32,000 | 44,615 after synthesis, 59,455 after the ECO (clock tree, buffers, taps) | the same RTL; not placed to the end | top sign-off |
+| top cells | 16,000 planned, locked 32,000 | 44,615 after synthesis, 59,455 after the ECO (clock tree, buffers, taps) | 44,420 after synthesis; 39,421 cells in sign-off's count, buffers and ties aside (`signoff-top-6d47a24`) | top sign-off |
 | tile outline | square, 58% start | 99.36 um, 68.3% | 91.26 um die, 89.10 um core, 63% after placement | tile sign-off |
-| top outline | from the tile | 884.5 x 215.7 um, 54.5% | 818.5 x 207.6 um, 52% after the floorplan | top sign-off |
+| top outline | from the tile | 884.5 x 215.7 um, 54.5% | 818.5 x 207.6 um, 54% after the ECO (`top-eco-d5c45ab`) | top sign-off |
 | SLVT share | at most 35% | tile 18.90%, top 10.34% | tile 16.81%, top 9.56% (`top-eco-d5c45ab`) | `make check-slvt_share` |
 | hold buffers | under 8% of tile area | 5.81% (3,669 cells) | 6.56% (3,613 cells, `tile-route-5d8ec00`) | `make check-hold_buffers` |
 | tile skew, latency |  | 46.8 ps, 333 ps | 55.0 ps, 315.6 ps (sign-off); the probe reads 340.5 ps on average at SS over the registers (`tile-route-5d8ec00`) | tile sign-off |
-| port skew | 5% of the period (47.2 ps) | tile 23.7 ps; top 22.6 ps at FF, 15.3 ps at SS, 0 of 141 port registers over | not measured yet | sign-off `clocks` |
+| port skew | 5% of the period (47.2 ps) | tile 23.7 ps; top 22.6 ps at FF, 15.3 ps at SS, 0 of 141 port registers over | top 34.4 ps at FF and 26.1 ps at SS, 0 of 153 port registers over (`signoff-top-6d47a24`); the tile's not read out here | sign-off `clocks` |
 | skew across tiles and top | at most 100 ps | 81.8 ps at SS, 61.0 ps at FF, read flat over the registers alone (a `u_settings` register at 559.1 ps to a `u_tile2` register at 640.9 ps); the check left the SRAM clock pins out, and with them release 1.1's tree read 111.6 ps at SS and 101.8 ps at FF | the check counts the SRAM clock pins: after the ECO 89.9 ps at SS (a `u_collector` pixel-slot register at 569.7 ps to a `u_tile3` register at 659.7 ps) and 68.7 ps at FF, passing (`top-eco-d5c45ab`); the routed top before its ECO read 156.0 ps at SS (`top-route-ce7f90d-2`) | `make check-clock_skew` |
 | flat timing | no negative slack | SS: +20.0 ps setup, +10.1 ps hold; FF: +7.4 ps hold, +203.9 ps setup; every pair of neighbouring tiles (worst +368.0 ps setup at SS, +46.1 ps hold at FF) and every tile against the top (worst +78.6 ps setup at SS, +8.8 ps hold at FF) passing | SS fails: -46.5 ps setup into five of `u_tile0`'s west input registers, driven by the top with edges up to 300 ps that the tile's view does not see; every tile pair (+365.6 ps) and every other tile against the top (+102.3 ps) pass, hold +19.9 ps; FF passes: +211.5 ps setup, +5.5 ps hold (`top-eco-d5c45ab`) | `make check-flat_timing` |
 | tile-to-tile nets, reserved M6 | facing pins, within the channel plus 2 um; no wire on every third M6 track over the tiles | 1,491 nets pass; no shape on the 518 reserved tracks (67,599 M6 shapes over the tiles); the tile's LEF shows all 518 open | 1,491 nets pass; no shape on the 476 reserved tracks over each tile (72,544 M6 shapes); the tile's LEF shows all 476 open (`top-eco-d5c45ab`) | `make check-net_geometry` |
-| IR drop | 1% tile, 2% top | own check: tile 0.614%, top 1.059% VSS and 0.985% VDD, 1.670% together against 3%; sign-off: tile 0.30%, top 0.66% | own check: tile 0.621% VDD and 0.518% VSS, top 1.075% VDD and 0.900% VSS, 1.696% together against 3% (`top-eco-d5c45ab`); sign-off: tile 0.20% (`tile-route-5d8ec00`) | `make check-ir_drop`; sign-off `ir` |
+| IR drop | 1% tile, 2% top | own check: tile 0.614%, top 1.059% VSS and 0.985% VDD, 1.670% together against 3%; sign-off: tile 0.30%, top 0.66% | own check: tile 0.621% VDD and 0.518% VSS, top 1.075% VDD and 0.900% VSS, 1.696% together against 3% (`top-eco-d5c45ab`); sign-off: tile 0.20% (`tile-route-5d8ec00`), top 0.56% (`signoff-top-6d47a24`) | `make check-ir_drop`; sign-off `ir` |
 | power, tile |  | 11.32 mW at TT on the workload | 11.77 mW at TT on the workload (`tile-route-5d8ec00`) | tile sign-off |
-| power, top |  | 132.6 mW at TT, the eight tiles' 11.32 mW each included (an estimate: the SRAMs' power is their Liberty's and the plan's 1.5 mW) | not measured yet | top sign-off |
+| power, top |  | 132.6 mW at TT, the eight tiles' 11.32 mW each included (an estimate: the SRAMs' power is their Liberty's and the plan's 1.5 mW) | 133.1 mW at TT, the eight tiles' 11.77 mW each included, an estimate as in 1.1 (`signoff-top-6d47a24`) | top sign-off |
 | bench | every run passes | 12 of 12 on RTL; gate-level 24 of 24 on the top's synthesized and final netlists, each from three random starts and from all ones | 12 of 12 on RTL; tile gate-level passes in its sign-off | sign-off `bench`, `gatesim` |
 | coverage | 90% lines and branches | top 99.74% lines, 99.35% branches; tile 100% | top passes (`--only coverage` at `a593047`); tile passes in its sign-off | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20 | top 27 of 30, 20 of 20 (`--only mutants`, run at `a593047`) | sign-off `mutants` |
 | scan shift | every chain | tile: 4 chains of 1,471 flops; top: 9 chains, 56,655 flops with the tiles', on the ECO database | not measured yet | `make check-scan-tile`, `make check-scan-top` |
 | four-state reset check | no unknown control output | passed; bad input caught | not measured yet | `tests/xcheck/` |
 | weight latency | at most 12 cycles | 12 | not measured yet | `tb/unit/run_network_unit.sh` |
-| DRC, LVS | no class beyond a stock block's | 0 violations at both levels; LVS traced to the cells' pins (the kit has no LVS deck) | tile passes (`tile-route-5d8ec00`); top not routed | sign-off `drc`, `lvs` |
+| DRC, LVS | no class beyond a stock block's | 0 violations at both levels; LVS traced to the cells' pins (the kit has no LVS deck) | tile passes (`tile-route-5d8ec00`); top (`signoff-top-6d47a24`): LVS passes, DRC fails on one M7 bend (rule M7.AUX.3) in 345 of 1,722 windows | sign-off `drc`, `lvs` |
 
 ## Status
 
@@ -155,8 +164,13 @@ Open for release 2.0:
   taken out again. Not tried: a tile view whose constraints follow the
   input edge, or a buffer at each of these pins
   (runs/2026-12-28-top-eco-skew.rst).
-- The top's sign-off on the ECO's layout, the closing build, the release
-  and its table.
+- The top's DRC (listed, `mysid:drc:rule/M7.AUX.3` in signoff/pending):
+  sign-off run `signoff-top-6d47a24` found one M7 bend at (325.17, 204.00),
+  1 um inside `u_tile3`'s west edge near its top, in the 345 of 1,722
+  windows it drew; which net the shape belongs to has not been read, and
+  nothing has been rerouted. Every other sign-off group passes on the ECO's
+  layout (runs/excerpts/2026-12-28-mysid-6d47a24-signoff.txt).
+- The closing build, the release and its table.
 - The packer's short-tile fix, the crossing's text and the skew check with
   the SRAM clock pins are in the RTL, constraints and checks on main; the
   skew passes on the ECO's layout (89.9 ps at SS, 68.7 ps at FF), and both
