@@ -167,8 +167,11 @@ Open for release 2.0:
 - The top's DRC (listed, `mysid:drc:rule/M7.AUX.3` in signoff/pending):
   sign-off run `signoff-top-6d47a24` found one M7 bend at (325.17, 204.00),
   1 um inside `u_tile3`'s west edge near its top, in the 345 of 1,722
-  windows it drew; which net the shape belongs to has not been read, and
-  nothing has been rerouted. Every other sign-off group passes on the ECO's
+  windows it drew. It sits at the top end (y 204.0) of the top's VDD M7
+  stripe at x 325.0, where the top's DEF has no signal wire on M7 and the
+  tile's abstract no M7 shape; the bend's other shape is not yet read;
+  every M7 stripe of the top ends at that height, so windows not drawn may
+  hold more. Nothing has been changed for it yet. Every other sign-off group passes on the ECO's
   layout (runs/excerpts/2026-12-28-mysid-6d47a24-signoff.txt).
 - The closing build, the release and its table.
 - The packer's short-tile fix, the crossing's text and the skew check with
