@@ -173,10 +173,12 @@ drew 345 of the die's 1,722 windows and found one marker outside the rules
 that stock blocks break too: rule M7.AUX.3, "M7 may not bend", at (325.18,
 204.00), about 1 um inside ``u_tile3``'s west edge near its top: the
 top end (y 204.0) of the top's VDD M7 stripe at x 325.0 (``6_final.def``),
-where the top's DEF has no signal wire on M7 and the tile's abstract has
-no M7 shape; the bend's other shape has not been read. Every M7
-stripe of the top ends at y 204.0, and the deck drew a fifth of the
-windows. Setup is
+where a VDD via6_7 of the power grid only 0.096 um wide (``6_final.def``
+at x 325.224, y 203.984; read with KLayout from ``6_final.gds``: its M7 pad
+spans 325.176 to 325.272 and 203.957 to 204.011) sits at the stripe's east
+edge and reaches 11 nm past the stripe's end. It is the only via of that
+width at that height in the top's DEF; the full-width vias at the other
+stripes' ends reach as far, but across the whole stripe. Setup is
 +4.9 ps at SS and hold +5.5 ps at FF in every mode, port skew 26.1 ps at
 SS and 34.4 ps at FF (0 of 153 port registers over), LVS passes with 0
 opens and 0 shorts over 62,438 nets, static IR drop 0.56%, power 133.1 mW

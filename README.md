@@ -92,7 +92,7 @@ names, at commits `a593047` to the present one
 (runs/2026-12-27-release-2.0-trial.rst); runs/signoff.csv holds the tile's
 release 2.0 figures (run `signoff-tile-5ea1d12`, commit `f6f7f47`) and the
 top's of the sign-off on the ECO's layout (run `signoff-top-6d47a24`, which
-failed on one DRC marker), written at the commit after `6d47a24`. Records
+failed on one DRC marker), written at commit `181c40a`. Records
 are in [runs/](runs/README.rst).
 
 | target | specification | release 1.1 | release 2.0 so far | where |
@@ -168,10 +168,12 @@ Open for release 2.0:
   sign-off run `signoff-top-6d47a24` found one M7 bend at (325.17, 204.00),
   1 um inside `u_tile3`'s west edge near its top, in the 345 of 1,722
   windows it drew. It sits at the top end (y 204.0) of the top's VDD M7
-  stripe at x 325.0, where the top's DEF has no signal wire on M7 and the
-  tile's abstract no M7 shape; the bend's other shape is not yet read;
-  every M7 stripe of the top ends at that height, so windows not drawn may
-  hold more. Nothing has been changed for it yet. Every other sign-off group passes on the ECO's
+  stripe at x 325.0: a VDD via6_7 of the power grid only 0.096 um wide (at
+  x 325.224, y 203.984) sits at the stripe's east edge and its M7 pad
+  reaches 11 nm past the stripe's end, which makes a step. It is the only
+  via of that width at that height in the top's DEF. Nothing has been
+  changed for it yet; the fix belongs in the power grid (flow/mysid/pdn.tcl)
+  or in a scripted edit of the routed database. Every other sign-off group passes on the ECO's
   layout (runs/excerpts/2026-12-28-mysid-6d47a24-signoff.txt).
 - The closing build, the release and its table.
 - The packer's short-tile fix, the crossing's text and the skew check with
