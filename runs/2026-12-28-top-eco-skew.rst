@@ -186,3 +186,27 @@ at TT, and the mutants leave the three argued survivors. The restored
 files give the same skew (89.9 ps) and flat figure (-46.5 ps) as before the
 trial, read again by ``make check-clock_skew check-flat_timing-slow`` after
 the restore.
+
+Project checks on this layout
+-----------------------------
+
+Run on the ECO's database with the tile of run ``signoff-tile-5ea1d12``
+(make targets as in ``make signoff``, started by hand beside the top's
+sign-off):
+
+- ``check-clock_skew``: PASS, 89.9 ps at SS and 68.7 ps at FF; its bad
+  input (an early SRAM clock pin and delay ahead of a tile pin) fails at
+  670.3 ps;
+- ``check-flat_timing-slow``: FAIL, -46.5 ps (above);
+  ``check-flat_timing-fast``: PASS, +211.5 ps setup and +5.5 ps hold;
+  ``test-check-flat_timing`` passes: its three planted faults fail the
+  check (heavy tile outputs at -387.4 ps, the budget helper pasted in, a
+  tile netlist without cells), while its unchanged input also fails here,
+  at -46.5 ps, which the test prints and does not judge;
+- ``check-slvt_share``: PASS, tile 16.81%, top 9.56%; bad input caught;
+- ``check-net_geometry``: PASS, 0 problems; bad inputs caught;
+- ``check-ir_drop``: PASS, 1.696% (``u_tile0`` VDD, top 1.075% plus tile
+  0.621%) against 3%; its bad input test passes;
+- ``check-scan-top``: PASS, 9 chains, 56,665 flops; its cut chain caught;
+- ``check-scan-tile`` and ``check-hold_buffers`` (tile, 6.56%): PASS; their
+  bad inputs caught.

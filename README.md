@@ -117,7 +117,7 @@ are in [runs/](runs/README.rst).
 | bench | every run passes | 12 of 12 on RTL; gate-level 24 of 24 on the top's synthesized and final netlists, each from three random starts and from all ones | 12 of 12 on RTL; tile gate-level passes in its sign-off | sign-off `bench`, `gatesim` |
 | coverage | 90% lines and branches | top 99.74% lines, 99.35% branches; tile 100% | top passes (`--only coverage` at `a593047`); tile passes in its sign-off | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20; tile 30 of 30, 18 of 20 | top 27 of 30, 20 of 20 (`--only mutants`, run at `a593047`) | sign-off `mutants` |
-| scan shift | every chain | tile: 4 chains of 1,471 flops; top: 9 chains, 56,655 flops with the tiles', on the ECO database | not measured yet | `make check-scan-tile`, `make check-scan-top` |
+| scan shift | every chain | tile: 4 chains of 1,471 flops; top: 9 chains, 56,655 flops with the tiles', on the ECO database | tile: 4 chains, 5,884 flops; top: 9 chains, 56,665 flops with the tiles', on the ECO's database (`top-eco-d5c45ab`) | `make check-scan-tile`, `make check-scan-top` |
 | four-state reset check | no unknown control output | passed; bad input caught | not measured yet | `tests/xcheck/` |
 | weight latency | at most 12 cycles | 12 | not measured yet | `tb/unit/run_network_unit.sh` |
 | DRC, LVS | no class beyond a stock block's | 0 violations at both levels; LVS traced to the cells' pins (the kit has no LVS deck) | tile passes (`tile-route-5d8ec00`); top (`signoff-top-6d47a24`): LVS passes, DRC fails on one M7 bend (rule M7.AUX.3) in 345 of 1,722 windows | sign-off `drc`, `lvs` |
@@ -173,13 +173,15 @@ Open for release 2.0:
   reaches 11 nm past the stripe's end, which makes a step. It is the only
   via of that width at that height in the top's DEF. Nothing has been
   changed for it yet; the fix belongs in the power grid (flow/mysid/pdn.tcl)
-  or in a scripted edit of the routed database. Every other sign-off group passes on the ECO's
-  layout (runs/excerpts/2026-12-28-mysid-6d47a24-signoff.txt).
+  or in a scripted edit of the routed database. Every other sign-off
+  group passes on the ECO's layout
+  (runs/excerpts/2026-12-28-mysid-6d47a24-signoff.txt).
 - The closing build, the release and its table.
 - The packer's short-tile fix, the crossing's text and the skew check with
   the SRAM clock pins are in the RTL, constraints and checks on main; the
   skew passes on the ECO's layout (89.9 ps at SS, 68.7 ps at FF), and both
-  levels wait for the same layout to sign off without the flat miss. The
+  levels wait for one layout to sign off without the flat miss and the
+  DRC marker; the tile's sign-off (run `signoff-tile-5ea1d12`) passes. The
   layout still needs the top's ECO, so its scripts (flow/mysid/eco*.tcl,
   leaf_trim.tcl) stay in the build (`make top-eco`).
 - The build time: the top's detailed routes now run at 14 threads, which
